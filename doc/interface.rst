@@ -1,0 +1,680 @@
+Margay-RXA interface
+====================
+
+Margay-RXA receives sixteen 64-bit PIPE-style lanes from the PHY, finds each
+lane's word boundary, removes lane-to-lane skew and clock difference, and
+delivers whole 256-byte flits as a 1024-bit valid/ready stream in codeword
+order. This page gives everything that can be seen at the top's ports and
+registers. The numbers that a testbench needs are stated here once.
+
+Top ports
+---------
+
+Every port except the clocks and ``rst_n`` is synchronous to the clock in the
+last column. Lane ``NN`` (00 to 15) belongs to quad ``NN / 4`` and uses that
+quad's receive clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``rxclk_q0`` to ``rxclk_q3``
+     - 1
+     - in
+     -
+     - receive clock of quad 0 to 3, 1.0 GHz nominal, asynchronous
+   * - ``rst_n``
+     - 1
+     - in
+     -
+     - reset of the whole block, asserted low asynchronously
+   * - ``rx_lNN_data``
+     - 64
+     - in
+     - ``rxclk_q(NN/4)``
+     - receive word of lane NN, bit 0 first in time
+   * - ``rx_lNN_valid``
+     - 1
+     - in
+     - ``rxclk_q(NN/4)``
+     - the word on ``rx_lNN_data`` is valid in this cycle
+   * - ``flit_data``
+     - 1024
+     - out
+     - ``core_clk``
+     - one beat (half a flit) in codeword order
+   * - ``flit_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a beat is offered
+   * - ``flit_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - the FEC decoder takes the beat
+   * - ``flit_link``
+     - 2
+     - out
+     - ``core_clk``
+     - link ID of the flit (index of the link's first quad)
+   * - ``flit_beat``
+     - 1
+     - out
+     - ``core_clk``
+     - 0 for the first beat of a flit, 1 for the second
+   * - ``flit_cw_start``
+     - 3
+     - out
+     - ``core_clk``
+     - bit c is set when codeword c starts in this beat
+   * - ``flit_cw_end``
+     - 3
+     - out
+     - ``core_clk``
+     - bit c is set when codeword c ends in this beat
+   * - ``st_lane_lock``
+     - 16
+     - out
+     - ``core_clk``
+     - lane has word lock
+   * - ``st_os_type``
+     - 48
+     - out
+     - ``core_clk``
+     - bits 3l+2 to 3l: type of the last ordered set seen on lane l
+   * - ``st_link_up``
+     - 4
+     - out
+     - ``core_clk``
+     - bit k: every lane of link k has word lock and no quad of it is in reset
+   * - ``st_flit_lock``
+     - 4
+     - out
+     - ``core_clk``
+     - bit k: link k is released and holds flit lock
+   * - ``st_flush``
+     - 4
+     - out
+     - ``core_clk``
+     - bit k: one-cycle pulse when link k is flushed
+   * - ``st_drop``
+     - 4
+     - out
+     - ``core_clk``
+     - bit k: one-cycle pulse when a flit of link k is discarded
+   * - ``cfg_in_data``
+     - 32
+     - in
+     - ``core_clk``
+     - configuration packet word
+   * - ``cfg_in_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - a word is offered
+   * - ``cfg_in_last``
+     - 1
+     - in
+     - ``core_clk``
+     - the word is the last of its packet
+   * - ``cfg_in_ready``
+     - 1
+     - out
+     - ``core_clk``
+     - the word is taken
+   * - ``cfg_out_data``
+     - 32
+     - out
+     - ``core_clk``
+     - response packet word
+   * - ``cfg_out_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a response word is offered
+   * - ``cfg_out_last``
+     - 1
+     - out
+     - ``core_clk``
+     - the word is the last of its packet
+   * - ``cfg_out_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - the link controller takes the word
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable (0 in functional mode)
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - test mode, selects ``rst_n`` in place of the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - 92
+     - in, out
+     - per chain
+     - scan chains: 0 to 43 on ``core_clk`` in the top, 44 + 12q to 55 + 12q
+       in quad q (the first nine on ``rxclk_q(q)``, the last three on
+       ``core_clk``)
+
+A transfer on a valid/ready pair happens in a cycle where both are high at the
+rising edge of ``core_clk``. An offered word (``flit_valid`` or
+``cfg_out_valid`` high) stays unchanged until it is taken, except that a reset
+withdraws it.
+
+Ordered sets and lane framing
+-----------------------------
+
+The lane carries a serial stream cut into 64-bit words by the PHY at an
+arbitrary bit position. Bit 0 of a word is first in time, and byte i is bits
+8i+7 to 8i. A lane whose polarity is inverted delivers every bit
+complemented.
+
+Word lock searches the raw stream for the alignment marker (the EIEOS word of
+this specification) or its complement. An aligned word at bit offset o is bits
+o to o+63 of the 128-bit value {current raw word, previous raw word}. A
+complement match means that the lane is inverted, and every later word is
+complemented before use.
+
+After alignment and polarity, a word is an ordered-set word if it equals one
+of the values below, or, for training sets, if its bytes 0 and 1 both hold the
+type symbol. Every other word is a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordered-set word
+     - value or rule
+     - ``st_os_type`` code
+   * - SKP
+     - ``64'h9999_9999_9999_9999``
+     - 1
+   * - SKP end
+     - ``64'h7878_7878_7878_7878``
+     - 1
+   * - SDS (start of data stream)
+     - ``64'hE1E1_E1E1_E1E1_E1E1``
+     - 2
+   * - EIEOS (alignment marker)
+     - ``64'h00FF_0F0F_F0F0_00FF``
+     - 3
+   * - EIOS
+     - ``64'h6666_6666_6666_6666``
+     - 4
+   * - TS1
+     - bytes 0 and 1 are ``8'h2D``, bytes 2 to 7 are free
+     - 5
+   * - TS2
+     - bytes 0 and 1 are ``8'h45``, bytes 2 to 7 are free
+     - 6
+
+Code 0 in ``st_os_type`` means that no ordered set has been seen since the
+lane's receive domain left reset. The field follows the latest ordered set
+that the lane saw, sampled into ``core_clk``, so a short sequence can be
+skipped in the status.
+
+The far end sends, on every lane of a link at the same word position:
+
+- during training, repeated groups of one EIEOS and up to 255 training-set
+  words, then an SDS, after which flits start;
+- in L0, flits back to back, with a SKP ordered set between two flits at most
+  every 64 flits: one to eight SKP words followed by one SKP end word.
+
+The first data word after any ordered-set word is a flit boundary: it carries
+the first bytes of a flit.
+
+Word lock
+---------
+
+The lane compares the marker and its complement at ``HUNT_OFFSETS`` (N, 16 in
+this design) bit offsets per cycle. It looks at one group of N offsets for
+``marker_interval`` words, then moves to the next group, so all 64 offsets are
+covered within 64/N marker intervals. A match starts qualification at that
+offset and polarity. Lock is declared when ``lock_count`` markers in a row are
+seen at that offset and polarity with no more than ``marker_interval`` words
+between them. A missed marker returns the lane to the search. A
+``lock_count`` of 0 acts as 1, and a ``marker_interval`` of 0 acts as 256.
+
+A locked lane keeps searching. If ``lock_count`` markers in a row arrive at
+another offset or polarity, with none at the locked one in between, the lane
+drops lock (``st_lane_lock`` falls), takes the new offset and polarity, and is
+locked again. A polarity override (register ``POLARITY``) forces the lane's
+polarity, and only the marker of that polarity then counts.
+
+A locked lane writes every aligned word into its FIFO. A lane that has no
+lock writes nothing.
+
+Flit mapping
+------------
+
+A link is one, two or four whole quads (x4, x8 or x16), set by the
+bifurcation. The link ID is the index of its first quad. Of the link's W
+lanes, link lane j (0 to W-1) is physical lane ``4 * ID + j`` without
+reversal and ``4 * ID + W - 1 - j`` with reversal.
+
+Byte b (0 to 255) of a flit is sent on link lane ``b mod W`` as that lane's
+byte ``floor(b / W)`` within the flit, and lane byte n is byte ``n mod 8`` of
+the lane's data word ``floor(n / 8)``. A flit therefore takes 2 words a lane
+at x16, 4 at x8 and 8 at x4, and the first word of a flit on each lane is a
+flit boundary or follows the previous flit's last word.
+
+Flit output
+-----------
+
+A flit leaves as two beats, beat 0 then beat 1, with no other beat between
+them and ``flit_valid`` held high. Byte i (0 to 127) of beat k is
+``flit_data[8i+7:8i]`` and carries flit byte ``S[128k + i]``, where S lists the
+flit's bytes in codeword order: codeword 0 (bytes 0, 3, 6 up to 255, 86
+bytes), then codeword 1 (bytes 1, 4 up to 254, 85 bytes), then codeword 2
+(bytes 2, 5 up to 253, 85 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``flit_cw_start``
+     - ``flit_cw_end``
+   * - 0
+     - ``3'b011``
+     - ``3'b001``
+   * - 1
+     - ``3'b100``
+     - ``3'b110``
+
+Flits of one link leave in the order in which they arrived. Flits of
+different links leave in the order in which their last bytes arrived, and
+flits that complete in the same cycle leave in order of link ID.
+
+Throughput and latency
+----------------------
+
+With ``flit_ready`` held high, the block delivers 128 bytes per core cycle in
+every bifurcation while every link streams (one flit every 2 cycles at x16, 4
+at x8 and 8 at x4 for each link).
+
+Latency is counted from the rising ``core_clk`` edge at which byte 0 of a
+flit is at its lane pin (the first edge at or after the lane's receive-clock
+edge that samples it) to the edge at which ``flit_valid`` and ``flit_ready``
+are high with beat 0 of that flit. With ``flit_ready`` high, the buffer empty
+and the lanes of the link without skew, it is at most 22 core cycles at every
+width, at any bit offset, and after any number of SKP ordered sets at up to
+300 ppm between the receive clocks and ``core_clk``.
+
+Deskew and release
+------------------
+
+A link is down after reset, after any of its quads leaves a soft reset, and
+after a flush. While down, each lane discards words from its FIFO until the
+word at its head is a flit boundary and then holds it (parks). When every
+lane of the link has parked, the link is released: all its lanes start reading
+on the same ``core_clk`` edge, and ``st_flit_lock`` rises. Lanes of one link may differ by up to 16 words of skew.
+
+After release, the lanes of a link read together. A word that is an ordered
+set word on at least three of a quad's four lanes counts as an ordered-set
+word on all four (and a flit boundary likewise), so a bit error in one lane's
+ordered set changes nothing. Ordered-set words carry no flit data: they are
+removed, either in the same cycle as the next word is read (when a lane of
+the link is more than 32 words full) or as a cycle without data.
+
+Flush
+-----
+
+A link is flushed, ``st_flush`` pulses and the link's flush counter counts,
+when any of these happens while it is up or waiting for release:
+
+- flit lock is lost: a flit boundary falls inside a flit, or the quads of the
+  link disagree on which words are ordered-set words or flit boundaries;
+- a lane drops word lock, or a lane's own ordered-set tags disagree with its
+  quad's vote at two flit boundaries in a row;
+- a lane's FIFO overflows (the far end wrote a word that had no room);
+- a lane's FIFO underflows (a read found it empty);
+- a parked lane of a waiting link is more than 32 words full (park timeout);
+- a quad of the link enters soft reset, or register ``LINK_CFG`` is written
+  with a changed bifurcation or reversal (this flushes every link).
+
+A flush discards the link's unfinished flit. Flits that were complete before
+the flush still leave. The link then goes down and is released again as
+above.
+
+Flit buffer
+-----------
+
+The buffer holds 32 flits. Space for a whole flit is taken when its first
+bytes arrive. If the buffer is full at that moment, the whole flit is
+discarded, ``st_drop`` pulses for its link, the link's drop counter counts,
+and the link keeps flit lock. The flit buffer never stalls the lanes.
+
+Configuration packets
+---------------------
+
+A packet is one or two 32-bit words on ``cfg_in``. ``cfg_in_last`` marks the
+last word. The header word holds the opcode in bits 31 to 28 and the register
+address in bits 7 to 0. Bits 27 to 8 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - words
+     - response
+   * - write (opcode 1)
+     - header, data (last)
+     - none
+   * - read (opcode 2)
+     - header (last)
+     - header with opcode 3 and the same address, then data (last)
+
+Any other packet is malformed: an unknown opcode, a write of one word or more
+than two, a read of more than one word, an address not in the map, or a write
+of a reserved bifurcation. A malformed packet is taken to its last word and
+has no effect except that ``CFG_ERRORS`` counts it. Packets are handled in
+order, so a read that follows a write returns the written value. At most one
+read response waits for ``cfg_out_ready``: the header of the next read is not
+taken until the previous response has left.
+
+A reset drops a packet that it cuts, and a pending response. ``cfg_in_ready``,
+``cfg_out_valid`` and ``flit_valid`` are low from the moment ``rst_n`` falls
+until the block is out of reset.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ``8'h00``
+     - ``ID``
+     - 31:0
+     - read
+     - ``32'h4D52_5841``
+     - block identity
+   * - ``8'h01``
+     - ``LINK_CFG``
+     - 2:0
+     - read, write
+     - 0
+     - bifurcation: 0 x16, 1 x8 + x8, 2 x8 + x4 + x4, 3 x4 + x4 + x8, 4 four
+       x4; 5 to 7 reserved
+   * -
+     -
+     - 7:4
+     - read, write
+     - 0
+     - bit 4 + k: link k is reversed
+   * -
+     -
+     - 11:8
+     - read, write
+     - 0
+     - bit 8 + k: link k is in L0 (written by the link controller)
+   * - ``8'h02``
+     - ``SOFT_RESET``
+     - 3:0
+     - read, write
+     - 0
+     - bit q: hold quad q's receive domain in reset
+   * - ``8'h03``
+     - ``RX_CFG``
+     - 3:0
+     - read, write
+     - 4
+     - ``lock_count``
+   * -
+     -
+     - 15:8
+     - read, write
+     - 32
+     - ``marker_interval`` in words
+   * - ``8'h04``
+     - ``POLARITY``
+     - 15:0
+     - read, write
+     - 0
+     - bit l: override lane l's polarity
+   * -
+     -
+     - 31:16
+     - read, write
+     - 0
+     - bit 16 + l: lane l is inverted, when overridden
+   * - ``8'h08``
+     - ``STATUS``
+     - 15:0
+     - read
+     - 0
+     - lane word lock
+   * -
+     -
+     - 19:16
+     - read
+     - 0
+     - link up, as ``st_link_up``
+   * -
+     -
+     - 23:20
+     - read
+     - 0
+     - flit lock, as ``st_flit_lock``
+   * -
+     -
+     - 27:24
+     - read
+     - 0
+     - quad held in reset
+   * - ``8'h10`` + k
+     - ``LINK_COUNT``\ k
+     - 15:0
+     - read, write
+     - 0
+     - flushes of link k
+   * -
+     -
+     - 31:16
+     - read, write
+     - 0
+     - discarded flits of link k
+   * - ``8'h14``
+     - ``CFG_ERRORS``
+     - 15:0
+     - read, write
+     - 0
+     - malformed packets
+   * - ``8'h18``
+     - ``EVENTS``
+     - 3:0
+     - read, clear on read
+     - 0
+     - bit k: a lane of link k overflowed, underflowed or missed two voted boundaries
+   * -
+     -
+     - 7:4
+     - read, clear on read
+     - 0
+     - bit 4 + k: link k discarded a flit
+   * -
+     -
+     - 8
+     - read
+     - 0
+     - reserved, reads 0
+
+``RX_CFG`` and ``POLARITY`` reach a quad's receive domain only when that
+domain leaves reset: change them while the quad is held in ``SOFT_RESET`` or
+before ``rst_n`` is released, and the new values apply from the release.
+
+Counters saturate at ``16'hFFFF``. A write of any value to ``LINK_COUNT``\ k
+or ``CFG_ERRORS`` clears both of its counters, and an event in the same cycle
+as that write is lost. A read of ``EVENTS`` returns its bits and clears them,
+except that an event in the same cycle as the read stays set for the next
+read.
+
+Resets
+------
+
+``rst_n`` resets everything. Its fall is seen at once at the ports listed
+under configuration packets, and every domain leaves reset through its own
+synchronizer. After ``rst_n`` rises, the first configuration word can be
+taken within 8 core cycles.
+
+A soft reset of quad q (``SOFT_RESET`` bit q) holds that quad's receive domain
+in reset, clears both sides of its four FIFOs and takes down every link that
+contains the quad. It acts even when ``rxclk_q(q)`` is stopped. When the bit
+is cleared, the core side of the quad's FIFOs stays in reset until the
+receive domain has run its reset with a running clock and left it, so both
+FIFO pointers restart at 0 together. The quad's lanes then search for word
+lock again. Other quads and links are not affected, and no flit of another
+link is lost.
+
+Partition ports (``rxa_quad``)
+------------------------------
+
+The quad partition has the lane ports on a four-lane scale and registered
+ports toward the top. Signals from the top start with ``t2q_`` and signals to
+the top with ``q2t_``. Every ``q2t_`` output and every ``t2q_`` input is
+registered inside the quad, and every ``t2q_`` signal is registered in the top
+as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``core_clk``, ``rx_clk``, ``rst_n``
+     - 1
+     - in
+     -
+     - clocks and the block reset
+   * - ``scan_en``, ``scan_mode``
+     - 1
+     - in
+     -
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - 12
+     - in, out
+     -
+     - chains 0 to 8 on ``rx_clk``, 9 to 11 on ``core_clk``
+   * - ``rx_l0_data`` to ``rx_l3_data``, ``rx_l0_valid`` to ``rx_l3_valid``
+     - 64, 1
+     - in
+     - ``rx_clk``
+     - lanes, as at the top
+   * - ``t2q_soft_reset``
+     - 1
+     - in
+     - ``core_clk``
+     - soft reset of the receive domain
+   * - ``t2q_lock_count``, ``t2q_marker_interval``
+     - 4, 8
+     - in
+     - ``core_clk`` (static)
+     - word lock settings, loaded when the receive domain leaves reset
+   * - ``t2q_pol_override``, ``t2q_pol_invert``
+     - 4, 4
+     - in
+     - ``core_clk`` (static)
+     - polarity override per lane, loaded likewise
+   * - ``t2q_reverse``
+     - 1
+     - in
+     - ``core_clk``
+     - gather the lanes in reversed order
+   * - ``t2q_flush``
+     - 1
+     - in
+     - ``core_clk``
+     - discard to the next boundary and park
+   * - ``t2q_release``
+     - 1
+     - in
+     - ``core_clk``
+     - one-cycle pulse: parked lanes start reading
+   * - ``t2q_read``
+     - 1
+     - in
+     - ``core_clk``
+     - read command of the link
+   * - ``t2q_skip_en``
+     - 1
+     - in
+     - ``core_clk``
+     - ordered-set words at the head may be removed at once
+   * - ``q2t_data``
+     - 256
+     - out
+     - ``core_clk``
+     - gathered quad word, byte 4i + k is (reversed) lane k's byte i
+   * - ``q2t_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - ``q2t_data`` holds a data word
+   * - ``q2t_skip``
+     - 1
+     - out
+     - ``core_clk``
+     - a read found an ordered-set word (a cycle without data)
+   * - ``q2t_boundary``
+     - 1
+     - out
+     - ``core_clk``
+     - ``q2t_data`` is a flit boundary (quad vote)
+   * - ``q2t_parked``
+     - 4
+     - out
+     - ``core_clk``
+     - lane is parked at a boundary
+   * - ``q2t_fill_low``
+     - 4
+     - out
+     - ``core_clk``
+     - lane holds 3 words or fewer
+   * - ``q2t_fill_high``
+     - 4
+     - out
+     - ``core_clk``
+     - lane holds more than 32 words
+   * - ``q2t_error``
+     - 4
+     - out
+     - ``core_clk``
+     - lane overflowed, underflowed or missed two voted boundaries
+   * - ``q2t_lock``
+     - 4
+     - out
+     - ``core_clk``
+     - lane has word lock
+   * - ``q2t_os_type``
+     - 12
+     - out
+     - ``core_clk``
+     - last ordered-set type per lane
+   * - ``q2t_in_reset``
+     - 1
+     - out
+     - ``core_clk``
+     - the core side of the quad's FIFOs is in reset
