@@ -310,8 +310,15 @@ flit is at its lane pin (the first edge at or after the lane's receive-clock
 edge that samples it) to the edge at which ``flit_valid`` and ``flit_ready``
 are high with beat 0 of that flit. With ``flit_ready`` high, the buffer empty
 and the lanes of the link without skew, it is at most 22 core cycles at every
-width, at any bit offset, and after any number of SKP ordered sets at up to
-300 ppm between the receive clocks and ``core_clk``.
+width and at any bit offset, after any number of SKP ordered sets, when the
+receive clock runs at the same rate as ``core_clk`` or up to 300 ppm slower.
+
+When the receive clock runs faster, the lane FIFOs fill by one word in about
+3,300 cycles until ordered-set words are removed above 32 words, so the
+latency grows by the elastic fill above the low-water mark of 3 words (at most
+30 cycles). That backlog is buffer occupancy and is excluded from the bound,
+as is the skew wait. After 50 SKP ordered sets at +300 ppm it is at most 2
+words.
 
 Deskew and release
 ------------------
