@@ -1,0 +1,105 @@
+# Margay-RXA top sign-off
+
+include = "signoff/margay_rxa.limits.toml"
+design = "designs/margay_rxa.json"
+
+# Where the quad's layout and views stand (-D quad=FOLDER for another build)
+[vars]
+quad = "build/rxa_quad"
+
+[files]
+synth = "build/margay_rxa/synth.v"
+def = "build/margay_rxa/final.def"
+gds = "build/margay_rxa/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/margay_rxa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/margay_rxa.shift.sdc"]
+
+# The kit ships a model with other ports, so the project's own stands in.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# The hardened quad, simulated as its RTL and timed by the views of its own layout
+[[macro]]
+name = "rxa_quad"
+lef = "$quad/rxa_quad.lef"
+gds = "$quad/final.gds"
+lib = { slow = "$quad/rxa_quad_SS.lib", typical = "$quad/rxa_quad_TT.lib", fast = "$quad/rxa_quad_FF.lib" }
+
+# Port budgets in scan shift and at the scan ports
+# The functional budgets hold while shifting too, so that no port is left open. The tester gets a fifth of the
+# shift period at the scan ports. In functional mode the chains carry nothing, and the scan ports get 100 ps so
+# that the wire along the strip fits the quads' own scan budgets.
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["flit_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+# Crossings
+# The receive clocks reach only the quads, whose own sign-off covers their crossings. The t2q_ and q2t_
+# signals are synchronous to core_clk on both sides and are no crossings.
+
+# Each quad releases rst_n through synchronizers of its own, which its own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_quad*.rst_n"]
+reason = "the quads synchronize rst_n inside, where the quad's own crossing check judges it"
+
+# rst_n is asserted at once and released through the synchronizer of each domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset, released by rxa_reset_sync in each domain"
+
+# In scan shift, scan_mode drives every functional reset from rst_n, which the tester holds inactive.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode selects rst_n in place of the synchronizers, and the tester holds it high while shifting"
+
+# Scan flops, chains and ports are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
