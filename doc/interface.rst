@@ -278,8 +278,8 @@ A flit leaves as two beats, beat 0 then beat 1, with no other beat between
 them and ``flit_valid`` held high. Byte i (0 to 127) of beat k is
 ``flit_data[8i+7:8i]`` and carries flit byte ``S[128k + i]``, where S lists the
 flit's bytes in codeword order: codeword 0 (bytes 0, 3, 6 up to 255, 86
-bytes), then codeword 1 (bytes 1, 4 up to 254, 85 bytes), then codeword 2
-(bytes 2, 5 up to 253, 85 bytes).
+bytes), then codeword 1 (bytes 1, 4 up to 253, 85 bytes), then codeword 2
+(bytes 2, 5 up to 254, 85 bytes).
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +325,11 @@ Deskew and release
 
 A link is down after reset, after any of its quads leaves a soft reset, and
 after a flush. While down, each lane discards words from its FIFO until the
-word at its head is a flit boundary and then holds it (parks). When every
-lane of the link has parked, the link is released: all its lanes start reading
-on the same ``core_clk`` edge, and ``st_flit_lock`` rises. Lanes of one link may differ by up to 16 words of skew.
+word at its head is a flit boundary and then holds it (parks). A flush first
+discards the word at the head, so the lane parks at the next boundary after
+it. When every lane of the link has parked, the link is released: all its
+lanes start reading on the same ``core_clk`` edge, and ``st_flit_lock`` rises.
+Lanes of one link may differ by up to 16 words of skew.
 
 After release, the lanes of a link read together. A word that is an ordered
 set word on at least three of a quad's four lanes counts as an ordered-set

@@ -9,7 +9,7 @@ module rxa_hunt_encode #(
     output wire [INDEX_BITS-1:0] index
 );
 
-    // Nodes are numbered as a heap: node 1 is the root, node WIDTH + i is request bit i.
+    // Nodes are numbered as a heap with the root at 1 and request bit i at node WIDTH + i.
     wire                  node_found [1:2*WIDTH-1];
     wire [INDEX_BITS-1:0] node_index [1:2*WIDTH-1];
 
@@ -17,13 +17,13 @@ module rxa_hunt_encode #(
     genvar position;
     generate
 
-        // load the leaves
+        // Load the leaves
         for (position = 0; position < WIDTH; position = position + 1) begin : leaf
             assign node_found[WIDTH+position] = request[position];
             assign node_index[WIDTH+position] = {INDEX_BITS{1'b0}};
         end
 
-        // merge pairs, lower half first
+        // Merge pairs, lower half first
         for (level = 0; level < INDEX_BITS; level = level + 1) begin : tree
             for (position = 0; position < (1 << level); position = position + 1) begin : node
                 localparam NODE = (1 << level) + position;

@@ -41,7 +41,7 @@ module rxa_hunter #(
     reg  [3:0]              marker_count;
     reg  [8:0]              gap_count;
 
-    // Settings
+    // Derive the settings
     wire [7:0] dwell_last = marker_interval - 8'd1;
     wire [8:0] gap_limit = {marker_interval == 8'd0, marker_interval};
     wire [3:0] last_count = lock_count - 4'd1;
@@ -49,10 +49,10 @@ module rxa_hunter #(
     wire       allow_marker = ~pol_override | ~pol_invert;
     wire       allow_complement = ~pol_override | pol_invert;
 
-    // Group slice
+    // Slice the window for the scan group
     wire [HUNT_OFFSETS+62:0] scan_window = window[{1'b0, scan_group, {OFFSET_BITS{1'b0}}} +: HUNT_OFFSETS + 63];
 
-    // Marker compare
+    // Compare the marker at each offset
     wire [HUNT_OFFSETS-1:0] marker_at;
     wire [HUNT_OFFSETS-1:0] complement_at;
 
@@ -64,7 +64,7 @@ module rxa_hunter #(
         end
     endgenerate
 
-    // Register the match vectors with their group
+    // Register the matches
     always @(posedge rx_clk) begin
         match_marker <= marker_at & {HUNT_OFFSETS{allow_marker}};
         match_complement <= complement_at & {HUNT_OFFSETS{allow_complement}};
@@ -79,7 +79,7 @@ module rxa_hunter #(
         end
     end
 
-    // Encode the first hit, marker before complement
+    // Encode the first hit
     wire                 match_any;
     wire [OFFSET_BITS:0] match_index;
 
@@ -107,8 +107,8 @@ module rxa_hunter #(
         end
     end
 
-    // Qualification
-    // The locked alignment is not compared here. Its markers come from the classifier's EIEOS match on the aligned word, which lines up with the hit stage.
+    // Qualify the candidate
+    // The locked alignment is watched by the classifier's EIEOS match on the aligned word, so only the scan group is compared here.
     wire hit_locked = hit_any & locked & (hit_offset == locked_offset) & (hit_invert == locked_invert);
     wire hit_candidate = hit_any & (hit_offset == candidate_offset) & (hit_invert == candidate_invert);
     wire locked_seen = locked & (locked_marker | hit_locked);
@@ -144,8 +144,8 @@ module rxa_hunter #(
         end
     end
 
-    // Group scan
-    // A hit reaches qualification two words after its compare, when the scan may have moved on, so the start puts the scan back on the hit's group.
+    // Step through the groups
+    // A new candidate puts the scan back on its own group, because the scan may have moved on in the two cycles before the hit is seen.
     wire [GROUP_BITS-1:0] hit_group = (GROUPS == 1) ? {GROUP_BITS{1'b0}} : hit_offset[5:6-GROUP_BITS];
     wire [GROUP_BITS-1:0] next_group = (GROUPS == 1) ? {GROUP_BITS{1'b0}} : scan_group + 1'b1;
 

@@ -42,7 +42,7 @@ module rxa_lane_rx #(
     wire [5:0]  found_offset;
     wire        found_invert;
 
-    // Input register
+    // Capture the lane pins
     always @(posedge rx_clk) begin
         raw_word <= rx_data;
     end
@@ -56,7 +56,7 @@ module rxa_lane_rx #(
     end
 
     // Keep the previous valid word
-    // The first word after reset has no predecessor, so it only primes the window.
+    // The first word after reset has no predecessor and only primes the window.
     always @(posedge rx_clk) begin
         if (raw_valid) begin
             last_word <= raw_word;
@@ -74,7 +74,7 @@ module rxa_lane_rx #(
     wire         word_valid = raw_valid & primed;
     wire [126:0] window = {raw_word[62:0], last_word};
 
-    // Bit alignment
+    // Shift to the locked offset
     wire [94:0] shift_32 = align_offset[5] ? window[126:32] : window[94:0];
     wire [78:0] shift_16 = align_offset[4] ? shift_32[94:16] : shift_32[78:0];
     wire [70:0] shift_8 = align_offset[3] ? shift_16[78:8] : shift_16[70:0];
@@ -95,7 +95,7 @@ module rxa_lane_rx #(
         end
     end
 
-    // Classify
+    // Classify the aligned word
     wire is_skp = (aligned_word == SKP_WORD) | (aligned_word == SKP_END_WORD);
     wire is_sds = aligned_word == SDS_WORD;
     wire is_eieos = aligned_word == EIEOS_WORD;
@@ -104,11 +104,11 @@ module rxa_lane_rx #(
     wire is_ts2 = aligned_word[15:0] == TS2_HEAD;
     wire is_os = is_skp | is_sds | is_eieos | is_eios | is_ts1 | is_ts2;
 
-    // The classes exclude each other, so each code bit is a plain OR.
+    // Each code bit is a plain OR because the classes exclude each other.
     wire [2:0] word_type = {is_eios | is_ts1 | is_ts2, is_sds | is_eieos | is_ts2, is_skp | is_eieos | is_ts1};
 
-    // Write register
-    // A new alignment stops writing on the edge where lock falls, so wr_en is never high without lock.
+    // Register the word for the FIFO
+    // Writing stops on the edge where a new alignment drops lock, to keep wr_en from being high without lock.
     wire write_word = aligned_valid & lock & ~found;
 
     always @(posedge rx_clk) begin
@@ -135,7 +135,7 @@ module rxa_lane_rx #(
         end
     end
 
-    // Marker hunt
+    // Hunt for the marker
     wire       locked = lock | settle[0] | settle[1];
     wire       locked_marker = wr_os & (os_type == EIEOS_TYPE);
 
@@ -160,7 +160,7 @@ module rxa_lane_rx #(
     );
 
     // Take the new alignment and hold lock low for two cycles
-    // Two cycles let the core-side synchronizer see the drop, and the words still in the shifter with the old offset are not written.
+    // Two cycles let the core-side synchronizer see the drop. The words shifted with the old offset are not written.
     always @(posedge rx_clk) begin
         if (!rx_rst_n) begin
             align_offset <= 6'd0;
