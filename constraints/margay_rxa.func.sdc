@@ -57,16 +57,16 @@ set_output_delay {*}$outside(core_clk) -max 500 $cfg_outputs
 set_output_delay {*}$outside(core_clk) -min 0 $cfg_outputs
 
 # Constrain the scan chains
-# Chains 0 to 43 and the last three of each quad run on core_clk, the first nine of each quad on its receive clock.
+# Chains 0 to 43 and the last four of each quad run on core_clk, the first twelve of each quad on its receive clock.
 # With scan_en low the chains carry nothing, so the outside delay is kept short for the wiring to the quads.
 set chains [dict create]
 for {set chain 0} {$chain < 44} {incr chain} {
     dict lappend chains core_clk $chain
 }
 foreach quad {0 1 2 3} {
-    for {set index 0} {$index < 12} {incr index} {
-        set clock [expr {$index < 9 ? "rxclk_q$quad" : "core_clk"}]
-        dict lappend chains $clock [expr {44 + 12 * $quad + $index}]
+    for {set index 0} {$index < 16} {incr index} {
+        set clock [expr {$index < 12 ? "rxclk_q$quad" : "core_clk"}]
+        dict lappend chains $clock [expr {44 + 16 * $quad + $index}]
     }
 }
 dict for {clock numbers} $chains {

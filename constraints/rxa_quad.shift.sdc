@@ -44,18 +44,18 @@ set_output_delay {*}$core_outside -max 650 $to_top
 set_output_delay {*}$core_outside -min 0 $to_top
 
 # Constrain the scan chains
-# Chains 0 to 8 run on rx_clk and 9 to 11 on core_clk. The tester's 2 ns at the top and about 500 um of
+# Chains 0 to 11 run on rx_clk and 12 to 15 on core_clk. The tester's 2 ns at the top and about 500 um of
 # wire along the strip give 3 ns each way.
-set rx_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set rx_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$rx_outside -max 3000 $rx_scan_in
 set_input_delay {*}$rx_outside -min 0 $rx_scan_in
-set core_scan_in [get_ports {scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_in [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core_outside -max 3000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set rx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set rx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$rx_outside -max 3000 $rx_scan_out
 set_output_delay {*}$rx_outside -min 0 $rx_scan_out
-set core_scan_out [get_ports {scan_out[9] scan_out[10] scan_out[11]}]
+set core_scan_out [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$core_outside -max 3000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 

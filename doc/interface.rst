@@ -163,11 +163,11 @@ quad's receive clock.
      -
      - test mode, selects ``rst_n`` in place of the reset synchronizers
    * - ``scan_in``, ``scan_out``
-     - 92
+     - 108
      - in, out
      - per chain
-     - scan chains: 0 to 43 on ``core_clk`` in the top, 44 + 12q to 55 + 12q
-       in quad q (the first nine on ``rxclk_q(q)``, the last three on
+     - scan chains: 0 to 43 on ``core_clk`` in the top, 44 + 16q to 59 + 16q
+       in quad q (the first twelve on ``rxclk_q(q)``, the last four on
        ``core_clk``)
 
 A transfer on a valid/ready pair happens in a cycle where both are high at the
@@ -239,7 +239,7 @@ the first bytes of a flit.
 Word lock
 ---------
 
-The lane compares the marker and its complement at ``HUNT_OFFSETS`` (N, 16 in
+The lane compares the marker and its complement at ``HUNT_OFFSETS`` (N, 64 in
 this design) bit offsets per cycle. It looks at one group of N offsets for
 ``marker_interval`` words, then moves to the next group, so all 64 offsets are
 covered within 64/N marker intervals. A match starts qualification at that
@@ -583,10 +583,10 @@ as well.
      -
      - scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
-     - 12
+     - 16
      - in, out
      -
-     - chains 0 to 8 on ``rx_clk``, 9 to 11 on ``core_clk``
+     - chains 0 to 11 on ``rx_clk``, 12 to 15 on ``core_clk``
    * - ``rx_l0_data`` to ``rx_l3_data``, ``rx_l0_valid`` to ``rx_l3_valid``
      - 64, 1
      - in

@@ -14,7 +14,7 @@ set targets [dict create \
         utilization 52.0 utilization_range 2.0 top_layer M6 supply_layer M6
         south {rx_l* rx_clk} north {t2q_* q2t_* core_clk} west {} east {}
         lanes {rx_l0 rx_l1 rx_l2 rx_l3}
-        chains {rx_clk {0 8} core_clk {9 11}}
+        chains {rx_clk {0 11} core_clk {12 15}}
     } \
     margay_rxa {
         utilization {} utilization_range {} top_layer M7 supply_layer M9
@@ -420,8 +420,8 @@ dict for {clock range} [dict get $target chains] {
 # Follow the quads' chains through the top
 if {$level eq "margay_rxa"} {
     for {set quad 0} {$quad < 4} {incr quad} {
-        for {set index 0} {$index < 12} {incr index} {
-            set chain [expr {44 + 12 * $quad + $index}]
+        for {set index 0} {$index < 16} {incr index} {
+            set chain [expr {44 + 16 * $quad + $index}]
             set bterm [$block findBTerm "scan_in\[$chain\]"]
             set loads [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [scan_loads [$bterm getNet]]}]
             if {$loads ne [list [list block "u_quad$quad/scan_in\[$index\]"]]} {

@@ -1,15 +1,15 @@
 // Quad partition
 
 module rxa_quad #(
-    parameter HUNT_OFFSETS = 16
+    parameter HUNT_OFFSETS = 64
 ) (
     input  wire         core_clk,
     input  wire         rx_clk,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [11:0]  scan_in,
-    output wire [11:0]  scan_out,
+    input  wire [15:0]  scan_in,
+    output wire [15:0]  scan_out,
 
     input  wire [63:0]  rx_l0_data,
     input  wire [63:0]  rx_l1_data,
@@ -73,7 +73,7 @@ module rxa_quad #(
     wire [3:0]   overflow;
 
     // tie scan off until stitching
-    assign scan_out = 12'd0;
+    assign scan_out = 16'd0;
 
     // reset both domains
     rxa_quad_reset u_reset (

@@ -73,8 +73,8 @@ module margay_rxa (
     // scan
     input  wire          scan_en,
     input  wire          scan_mode,
-    input  wire [91:0]   scan_in,
-    output wire [91:0]   scan_out
+    input  wire [107:0]  scan_in,
+    output wire [107:0]  scan_out
 );
 
     // synchronize the core reset
@@ -127,8 +127,8 @@ module margay_rxa (
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .scan_mode           (scan_mode),
-        .scan_in             (scan_in[55:44]),
-        .scan_out            (scan_out[55:44]),
+        .scan_in             (scan_in[59:44]),
+        .scan_out            (scan_out[59:44]),
         .rx_l0_data          (rx_l00_data),
         .rx_l1_data          (rx_l01_data),
         .rx_l2_data          (rx_l02_data),
@@ -166,8 +166,8 @@ module margay_rxa (
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .scan_mode           (scan_mode),
-        .scan_in             (scan_in[67:56]),
-        .scan_out            (scan_out[67:56]),
+        .scan_in             (scan_in[75:60]),
+        .scan_out            (scan_out[75:60]),
         .rx_l0_data          (rx_l04_data),
         .rx_l1_data          (rx_l05_data),
         .rx_l2_data          (rx_l06_data),
@@ -205,8 +205,8 @@ module margay_rxa (
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .scan_mode           (scan_mode),
-        .scan_in             (scan_in[79:68]),
-        .scan_out            (scan_out[79:68]),
+        .scan_in             (scan_in[91:76]),
+        .scan_out            (scan_out[91:76]),
         .rx_l0_data          (rx_l08_data),
         .rx_l1_data          (rx_l09_data),
         .rx_l2_data          (rx_l10_data),
@@ -244,8 +244,8 @@ module margay_rxa (
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .scan_mode           (scan_mode),
-        .scan_in             (scan_in[91:80]),
-        .scan_out            (scan_out[91:80]),
+        .scan_in             (scan_in[107:92]),
+        .scan_out            (scan_out[107:92]),
         .rx_l0_data          (rx_l12_data),
         .rx_l1_data          (rx_l13_data),
         .rx_l2_data          (rx_l14_data),
