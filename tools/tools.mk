@@ -1,0 +1,20 @@
+# Tool names and options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH       ?= gatesyn
+SYNTH_FLAGS ?=
+SYNTH_RUN    = $(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl
+
+# Place and route, in OpenROAD's commands
+PNR       ?= laypnr
+PNR_FLAGS ?= -exit -no_splash -threads $(THREADS)
+PNR_RUN    = $(PNR) $(PNR_FLAGS)
+
+# Simulation and equivalence
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+# Versions, for the stamps of the stages
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR) --version 2>/dev/null | head -1)
