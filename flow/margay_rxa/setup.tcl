@@ -1,0 +1,41 @@
+# Top settings
+
+# Quad views from the placed partition
+set quad_dir [expr {[info exists ::env(QUAD_DIR)] ? $::env(QUAD_DIR) : "build/rxa_quad"}]
+set block_lefs [list $quad_dir/rxa_quad.lef]
+set block_libs [list $quad_dir/rxa_quad_SS.lib]
+
+# Outline: four 129.36 um quads with 9.72 um channels along the south edge,
+# and 20 um at each end, so 588.8 um wide. The strip above the quads is about
+# 72 um high, from the east-west wires that cross it, so the die is 125 um
+# high (4.7 to 1). A narrower strip of 527 um overflowed by 3,196 tracks.
+set die_width    588.8
+set die_height   125.0
+set core_margin  1.08
+set quad_gap     9.72
+set quad_inset   20.0
+
+# Width of the configuration unit's region at the strip's west end
+set config_width 60.0
+
+# Flit buffer: eight back-to-back pairs with 30 um pin channels between
+# them, which spreads the buffer over about 400 um of the strip
+set buffer_channel 30.0
+set macro_halo     2.0
+set min_row_length 14.0
+set tap_distance   24.0
+
+# Pins
+set pin_layers {south M5 north M5 west M4 east M4}
+
+# Routing
+set top_signal_layer M7
+
+# Placement
+set place_density 0.60
+
+# Scan chains: clock, first and last chain index
+set scan_chains {
+    {core_clk 0 43}
+}
+set scan_max_length 250
