@@ -84,3 +84,7 @@ dict for {clock numbers} $chains {
 # while shifting. It still reaches the synchronizers and the port gates, so it keeps the functional bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Bound the reset to the quads' pins
+# The quad's timing view carries no arcs for rst_n, so the top keeps the functional bound to the pins as well.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_quad*/rst_n]

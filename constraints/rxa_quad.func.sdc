@@ -64,6 +64,13 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Give the reset no arcs in the timing view, which only the view sessions write with CORNER set. Synthesis folds the
+# synchronizers' test bypass into the reset logic, where case analysis can't cut it, so the view would turn paths
+# that are false in functional mode into setup arcs of up to 700 ps. The top bounds its own path to this pin.
+if {[info exists ::env(CORNER)]} {
+    set_false_path -setup -from [get_ports rst_n]
+}
+
 # Bound the soft reset into the receive domain
 # The registered soft reset clears the receive synchronizer through its asynchronous input, so it acts while rx_clk
 # is stopped. The synchronizer releases it, so only a one-period bound is kept.

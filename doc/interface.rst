@@ -687,3 +687,7 @@ as well.
      - out
      - ``core_clk``
      - the core side of the quad's FIFOs is in reset
+
+``q2t_valid``, ``q2t_skip`` and ``q2t_boundary`` lead the ``q2t_data`` that
+they describe by one cycle, so that the top can decode them before the word
+arrives.

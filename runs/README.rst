@@ -154,6 +154,39 @@ reached detailed routing, so no DRC count exists yet.
      -
      - 38,044
      - ``placement.rst``, ``top-groute.rst``
+   * - 18:19
+     - quad
+     - global placement
+     - 129.36 x 50.76
+     - +132.4
+     - 0
+     - -8.7
+     -
+     -
+     - 3,231
+     - ``timing-rtl.rst``
+   * - 18:19
+     - top
+     - global route
+     - 588.8 x 125
+     - -388.3
+     - -4,616.8
+     - -9.4
+     - 342
+     -
+     - 38,470
+     - ``timing-rtl.rst``
+   * - 18:28
+     - top
+     - global route
+     - 588.8 x 125
+     - -218.7
+     - -2,301.5
+     - -9.4
+     - 135
+     -
+     - 38,476
+     - ``timing-rtl.rst``
 
 The top's WNS includes the quads' ``rst_n`` pins, whose bound the quad's
 timing view misstates (``placement.rst``). The pictures are drawn by

@@ -51,9 +51,6 @@ module rxa_quad_read (
     wire        voted_next_os;
     wire        skip_next;
 
-    reg         word_read;
-    reg         word_os;
-    reg         word_boundary;
     reg [255:0] gathered;
 
     // register the commands
@@ -129,19 +126,6 @@ module rxa_quad_read (
     // sees the same vote, command and skip enable and drops the same word on the same edge.
     assign skip_next = skip_en_q & voted_next_os;
 
-    // align the word flags with the macro output
-    always @(posedge core_clk) begin
-        if (!fifo_rst_n) begin
-            word_read     <= 1'b0;
-            word_os       <= 1'b0;
-            word_boundary <= 1'b0;
-        end else begin
-            word_read     <= read_go;
-            word_os       <= voted_os;
-            word_boundary <= voted_boundary;
-        end
-    end
-
     // gather lane k's byte i into byte 4i + k
     integer byte_index;
     integer lane_index;
@@ -163,7 +147,8 @@ module rxa_quad_read (
         q2t_data <= gathered;
     end
 
-    // register the partition flags
+    // Register the word flags straight from the read decision, a cycle ahead of the
+    // gathered word, so that the top can decode them before the word arrives.
     always @(posedge core_clk) begin
         if (!fifo_rst_n) begin
             q2t_valid    <= 1'b0;
@@ -171,9 +156,9 @@ module rxa_quad_read (
             q2t_boundary <= 1'b0;
             q2t_error    <= 4'd0;
         end else begin
-            q2t_valid    <= word_read & ~word_os;
-            q2t_skip     <= word_read & word_os;
-            q2t_boundary <= word_read & ~word_os & word_boundary;
+            q2t_valid    <= read_go & ~voted_os;
+            q2t_skip     <= read_go & voted_os;
+            q2t_boundary <= read_go & ~voted_os & voted_boundary;
             q2t_error    <= underflow | overflow | boundary_miss;
         end
     end

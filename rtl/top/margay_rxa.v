@@ -113,8 +113,11 @@ module margay_rxa (
 
     // settings
     wire [2:0]    bifurcation;
+    wire [2:0]    link_shape;
     wire [3:0]    reverse;
+    wire          link_cfg_changed;
     wire [3:0]    soft_reset;
+    wire [3:0]    soft_reset_rise;
     wire [3:0]    lock_count;
     wire [7:0]    marker_interval;
     wire [15:0]   pol_override;
@@ -292,8 +295,11 @@ module margay_rxa (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .bifurcation      (bifurcation),
+        .link_shape       (link_shape),
         .reverse          (reverse),
+        .link_cfg_changed (link_cfg_changed),
         .soft_reset       (soft_reset),
+        .soft_reset_rise  (soft_reset_rise),
         .q2t_valid        (q2t_valid),
         .q2t_skip         (q2t_skip),
         .q2t_boundary     (q2t_boundary),
@@ -366,8 +372,11 @@ module margay_rxa (
         .cfg_out_last    (cfg_out_last),
         .cfg_out_ready   (cfg_out_ready),
         .bifurcation     (bifurcation),
+        .link_shape      (link_shape),
         .reverse         (reverse),
+        .link_cfg_changed (link_cfg_changed),
         .soft_reset      (soft_reset),
+        .soft_reset_rise (soft_reset_rise),
         .lock_count      (lock_count),
         .marker_interval (marker_interval),
         .pol_override    (pol_override),

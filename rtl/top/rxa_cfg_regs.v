@@ -15,8 +15,11 @@ module rxa_cfg_regs (
 
     // settings
     output reg  [2:0]  bifurcation,
+    output reg  [2:0]  link_shape,
     output reg  [3:0]  reverse,
+    output reg         link_cfg_changed,
     output reg  [3:0]  soft_reset,
+    output reg  [3:0]  soft_reset_rise,
     output reg  [3:0]  lock_count,
     output reg  [7:0]  marker_interval,
     output reg  [15:0] pol_override,
@@ -48,12 +51,43 @@ module rxa_cfg_regs (
 
     wire [11:0] write_select = cmd_select & {12{cmd_write}};
 
+    // Keep the bifurcation decoded as well, written in the same cycle, so that the link
+    // control starts each cycle from registered link masks. Bit 0 is x16, bit 1 an x8
+    // link 0 and bit 2 an x8 link 2.
+    reg [2:0] shape_written;
+
+    always @(*) begin
+        case (cmd_data[2:0])
+            3'd1: shape_written = 3'b110;
+            3'd2: shape_written = 3'b010;
+            3'd3: shape_written = 3'b100;
+            3'd4: shape_written = 3'b000;
+            default: shape_written = 3'b001;
+        endcase
+    end
+
+    // Flag a changed link shape and a newly set soft reset in the cycle after the write,
+    // from registers, so that the link control's flush decision takes no compare.
+    wire link_cfg_write   = write_select[SEL_LINK_CFG];
+    wire soft_reset_write = write_select[SEL_SOFT_RESET];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_cfg_changed <= 1'b0;
+            soft_reset_rise  <= 4'd0;
+        end else begin
+            link_cfg_changed <= link_cfg_write & ((cmd_data[2:0] != bifurcation) | (cmd_data[7:4] != reverse));
+            soft_reset_rise  <= {4{soft_reset_write}} & cmd_data[3:0] & ~soft_reset;
+        end
+    end
+
     // write the settings
     reg [3:0] link_l0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             bifurcation     <= 3'd0;
+            link_shape      <= 3'b001;
             reverse         <= 4'd0;
             link_l0         <= 4'd0;
             soft_reset      <= 4'd0;
@@ -64,6 +98,7 @@ module rxa_cfg_regs (
         end else begin
             if (write_select[SEL_LINK_CFG]) begin
                 bifurcation <= cmd_data[2:0];
+                link_shape  <= shape_written;
                 reverse     <= cmd_data[7:4];
                 link_l0     <= cmd_data[11:8];
             end

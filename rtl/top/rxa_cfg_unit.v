@@ -16,8 +16,11 @@ module rxa_cfg_unit (
 
     // settings
     output wire [2:0]  bifurcation,
+    output wire [2:0]  link_shape,
     output wire [3:0]  reverse,
+    output wire        link_cfg_changed,
     output wire [3:0]  soft_reset,
+    output wire [3:0]  soft_reset_rise,
     output wire [3:0]  lock_count,
     output wire [7:0]  marker_interval,
     output wire [15:0] pol_override,
@@ -73,8 +76,11 @@ module rxa_cfg_unit (
         .read_valid      (read_valid),
         .read_data       (read_data),
         .bifurcation     (bifurcation),
+        .link_shape      (link_shape),
         .reverse         (reverse),
+        .link_cfg_changed (link_cfg_changed),
         .soft_reset      (soft_reset),
+        .soft_reset_rise (soft_reset_rise),
         .lock_count      (lock_count),
         .marker_interval (marker_interval),
         .pol_override    (pol_override),

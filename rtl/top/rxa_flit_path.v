@@ -6,6 +6,7 @@ module rxa_flit_path (
     input  wire          scan_en,
     input  wire [2:0]    bifurcation,
     input  wire [3:0]    reverse,
+    // gathered quad words, and the word controls that lead them by one cycle
     input  wire [1023:0] quad_data,
     input  wire [3:0]    word_valid,
     input  wire [11:0]   word_index,
@@ -94,6 +95,9 @@ module rxa_flit_path (
     );
 
     // stage rows per link
+    // The stages decide on the word controls while the words cross the
+    // crossbar register. Every signal that the data cycle needs is
+    // registered at the end of the decision cycle.
     wire [3:0]    flit_start;
     wire [3:0]    flit_done;
     wire [3:0]    flit_cancel;
@@ -101,7 +105,9 @@ module rxa_flit_path (
     wire [3:0]    write_request;
     wire [3:0]    link_row;
     wire [3:0]    pending_last_row;
-    wire [4095:0] row_view;
+    wire [63:0]   row_source;
+    wire [15:0]   row_from_main;
+    wire [4095:0] row_main;
     wire [3:0]    write_grant;
     wire [3:0]    link_wide8_all = {1'b0, link_wide8[1], 1'b0, link_wide8[0]};
 
@@ -128,7 +134,9 @@ module rxa_flit_path (
                 .write_request    (write_request[link]),
                 .write_row        (link_row[link]),
                 .pending_last_row (pending_last_row[link]),
-                .row_view         (row_view[1024 * link +: 1024])
+                .row_source       (row_source[16 * link +: 16]),
+                .row_from_main    (row_from_main[4 * link +: 4]),
+                .row_main         (row_main[1024 * link +: 1024])
             );
         end
     endgenerate
@@ -139,14 +147,9 @@ module rxa_flit_path (
     assign write_grant[2] = write_request[2] && write_request[1:0] == 2'b00;
     assign write_grant[3] = write_request[3] && write_request[2:0] == 3'b000;
 
-    // select the written row
-    wire          write_enable = |write_request;
-    wire          write_row = |(write_grant & link_row);
-    wire [1:0]    write_link = {write_grant[3] || write_grant[2], write_grant[3] || write_grant[1]};
-    wire [1023:0] write_data = ({1024{write_grant[0]}} & row_view[1023:0])
-                             | ({1024{write_grant[1]}} & row_view[2047:1024])
-                             | ({1024{write_grant[2]}} & row_view[3071:2048])
-                             | ({1024{write_grant[3]}} & row_view[4095:3072]);
+    wire       write_enable = |write_request;
+    wire       write_row = |(write_grant & link_row);
+    wire [1:0] write_link = {write_grant[3] || write_grant[2], write_grant[3] || write_grant[1]};
 
     // allocate slots
     wire [4:0]  free_slot;
@@ -178,22 +181,120 @@ module rxa_flit_path (
                                        | ({5{write_grant[3]}} & link_slot[19:15]))
                                       : free_slot;
 
+    // register the write and the finished flits for the data cycle
+    reg        row_write_enable;
+    reg        row_write_row;
+    reg [4:0]  row_write_slot;
+    reg [1:0]  row_write_link;
+    reg [3:0]  row_done;
+    reg [19:0] row_done_slot;
+    reg [3:0]  row_cancel;
+    reg [3:0]  row_pending_last;
+    reg [19:0] row_link_slot;
+    reg [3:0]  drop_early;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            row_write_enable <= 1'b0;
+            row_done <= 4'b0000;
+            row_cancel <= 4'b0000;
+            row_pending_last <= 4'b0000;
+            drop_early <= 4'b0000;
+        end else begin
+            row_write_enable <= write_enable;
+            row_done <= flit_done;
+            row_cancel <= flit_cancel;
+            row_pending_last <= pending_last_row;
+            drop_early <= flit_start & ~admit;
+        end
+        row_write_row <= write_row;
+        row_write_slot <= write_slot;
+        row_write_link <= write_link;
+        row_done_slot <= done_slot;
+        row_link_slot <= link_slot;
+    end
+
+    // Select the written row with one-hot picks registered beside each
+    // macro's 64 bits: one of the four link_data quarters, or the kept
+    // quarter of one link. Link 0 keeps no last quarter.
+    wire [1023:0] write_data;
+
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_write
+            localparam integer QUARTER = group / 4;
+            localparam integer OFFSET = 64 * (group % 4);
+
+            wire [3:0] source_next;
+            wire [3:0] main_next;
+            reg  [3:0] pick_source;
+            reg  [3:1] pick_kept;
+            wire       pick_link0;
+
+            assign source_next[0] = |(write_grant & {row_source[48 + 4 * QUARTER], row_source[32 + 4 * QUARTER],
+                                                     row_source[16 + 4 * QUARTER], row_source[4 * QUARTER]});
+            assign source_next[1] = |(write_grant & {row_source[49 + 4 * QUARTER], row_source[33 + 4 * QUARTER],
+                                                     row_source[17 + 4 * QUARTER], row_source[1 + 4 * QUARTER]});
+            assign source_next[2] = |(write_grant & {row_source[50 + 4 * QUARTER], row_source[34 + 4 * QUARTER],
+                                                     row_source[18 + 4 * QUARTER], row_source[2 + 4 * QUARTER]});
+            assign source_next[3] = |(write_grant & {row_source[51 + 4 * QUARTER], row_source[35 + 4 * QUARTER],
+                                                     row_source[19 + 4 * QUARTER], row_source[3 + 4 * QUARTER]});
+            assign main_next = write_grant & {row_from_main[12 + QUARTER], row_from_main[8 + QUARTER],
+                                              row_from_main[4 + QUARTER], row_from_main[QUARTER]};
+
+            always @(posedge core_clk) begin
+                if (!rst_n) begin
+                    pick_source <= 4'b0000;
+                    pick_kept <= 3'b000;
+                end else begin
+                    pick_source <= source_next;
+                    pick_kept <= main_next[3:1];
+                end
+            end
+
+            if (QUARTER < 3) begin : g_link0_kept
+                reg pick;
+
+                always @(posedge core_clk) begin
+                    if (!rst_n) begin
+                        pick <= 1'b0;
+                    end else begin
+                        pick <= main_next[0];
+                    end
+                end
+
+                assign pick_link0 = pick;
+            end else begin : g_link0_direct
+                assign pick_link0 = 1'b0;
+            end
+
+            wire [3:0] pick_main = {pick_kept, pick_link0};
+
+            assign write_data[64 * group +: 64] = ({64{pick_source[0]}} & link_data[OFFSET +: 64])
+                                                | ({64{pick_source[1]}} & link_data[256 + OFFSET +: 64])
+                                                | ({64{pick_source[2]}} & link_data[512 + OFFSET +: 64])
+                                                | ({64{pick_source[3]}} & link_data[768 + OFFSET +: 64])
+                                                | ({64{pick_main[0]}} & row_main[64 * group +: 64])
+                                                | ({64{pick_main[1]}} & row_main[1024 + 64 * group +: 64])
+                                                | ({64{pick_main[2]}} & row_main[2048 + 64 * group +: 64])
+                                                | ({64{pick_main[3]}} & row_main[3072 + 64 * group +: 64]);
+        end
+    endgenerate
+
     // queue finished flits
-    // A flit that passes straight through is pushed and popped on the same
-    // edge, which keeps flit_ready out of the push logic.
     wire       queue_empty;
     wire       queue_several;
     wire [4:0] head_slot;
     wire [1:0] head_link;
     wire [4:0] second_slot;
-    wire       first_beat;
+    wire       pop;
 
     rxa_flit_queue u_queue (
         .core_clk    (core_clk),
         .rst_n       (rst_n),
-        .push        (flit_done),
-        .push_slot   (done_slot),
-        .pop         (first_beat),
+        .push        (row_done),
+        .push_slot   (row_done_slot),
+        .pop         (pop),
         .empty       (queue_empty),
         .several     (queue_several),
         .head_slot   (head_slot),
@@ -210,7 +311,6 @@ module rxa_flit_path (
     wire [1:0] first_beat_link;
     wire       row1_read;
     wire       row1_write;
-    wire       row0_busy;
     wire       row0_read;
     wire       row0_follow;
 
@@ -225,24 +325,23 @@ module rxa_flit_path (
         .head_slot        (head_slot),
         .head_link        (head_link),
         .second_slot      (second_slot),
-        .write_enable     (write_enable),
-        .write_row        (write_row),
-        .write_slot       (write_slot),
-        .write_link       (write_link),
-        .pending_last_row (pending_last_row),
-        .link_slot        (link_slot),
-        .flit_done        (flit_done),
-        .flit_cancel      (flit_cancel),
+        .write_enable     (row_write_enable),
+        .write_row        (row_write_row),
+        .write_slot       (row_write_slot),
+        .write_link       (row_write_link),
+        .pending_last_row (row_pending_last),
+        .link_slot        (row_link_slot),
+        .flit_done        (row_done),
+        .flit_cancel      (row_cancel),
         .read_enable      (read_enable),
         .read_address     (read_address),
         .hold             (hold),
         .take_second      (take_second),
         .first_wanted     (first_wanted),
-        .first_beat       (first_beat),
         .first_beat_link  (first_beat_link),
+        .pop              (pop),
         .row1_read        (row1_read),
         .row1_write       (row1_write),
-        .row0_busy        (row0_busy),
         .row0_read        (row0_read),
         .row0_follow      (row0_follow),
         .release_valid    (release_valid),
@@ -255,8 +354,8 @@ module rxa_flit_path (
     rxa_buffer u_buffer (
         .core_clk      (core_clk),
         .scan_en       (scan_en),
-        .write_enable  (write_enable),
-        .write_address ({write_slot, write_row}),
+        .write_enable  (row_write_enable),
+        .write_address ({row_write_slot, row_write_row}),
         .write_data    (write_data),
         .read_enable   (read_enable),
         .read_address  (read_address),
@@ -275,7 +374,6 @@ module rxa_flit_path (
         .take_second     (take_second),
         .row1_read       (row1_read),
         .row1_write      (row1_write),
-        .row0_busy       (row0_busy),
         .row0_read       (row0_read),
         .row0_follow     (row0_follow),
         .beat_next       (beat_next)
@@ -303,7 +401,7 @@ module rxa_flit_path (
                 flit_cw_end <= 3'b001;
                 flit_link <= first_beat_link;
             end
-            drop <= flit_start & ~admit;
+            drop <= drop_early;
         end
     end
 

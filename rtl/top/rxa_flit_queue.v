@@ -13,7 +13,7 @@ module rxa_flit_queue (
     output wire [4:0]  second_slot
 );
 
-    // Entries shift toward the head, so the first two are plain registers.
+    // Entries shift toward the head, so the first three are plain registers.
     // Up to four flits finish in one cycle and enter in link order.
     reg [6:0] entry [0:31];
     reg [5:0] count;
@@ -39,8 +39,8 @@ module rxa_flit_queue (
     assign incoming[2] = {2'd2, push_slot[14:10]};
     assign incoming[3] = {2'd3, push_slot[19:15]};
 
-    // The pop arrives late, so each entry is built both ways and the pop
-    // only picks one.
+    // The pop is registered, one cycle after the head left for the output.
+    // Until its edge the outputs already show the entries behind the head.
     genvar position;
     generate
         for (position = 0; position < 32; position = position + 1) begin : g_entry
@@ -82,17 +82,17 @@ module rxa_flit_queue (
         end
     end
 
-    assign empty = count == 6'd0;
-    assign several = count > 6'd1;
-    assign head_slot = entry[0][4:0];
-    assign head_link = entry[0][6:5];
-    assign second_slot = entry[1][4:0];
+    assign empty = pop ? count == 6'd1 : count == 6'd0;
+    assign several = pop ? count > 6'd2 : count > 6'd1;
+    assign head_slot = pop ? entry[1][4:0] : entry[0][4:0];
+    assign head_link = pop ? entry[1][6:5] : entry[0][6:5];
+    assign second_slot = pop ? entry[2][4:0] : entry[1][4:0];
 
     // check the depth
     always @(posedge core_clk) begin
         if (rst_n) begin
             assert ((pop ? count_less : count_more) <= 6'd32);
-            assert (!(pop && count == 6'd0 && push == 4'd0));
+            assert (!(pop && count == 6'd0));
         end
     end
 

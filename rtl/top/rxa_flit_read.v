@@ -24,15 +24,14 @@ module rxa_flit_read (
     output wire        hold,
     output wire        take_second,
     output wire        first_wanted,
-    output wire        first_beat,
     output wire [1:0]  first_beat_link,
+    output reg         pop,
     output wire        row1_read,
     output wire        row1_write,
-    output wire        row0_busy,
     output wire        row0_read,
     output wire        row0_follow,
-    output wire        release_valid,
-    output wire [4:0]  release_slot
+    output reg         release_valid,
+    output reg  [4:0]  release_slot
 );
 
     // R0 holds the first row of one flit. Its tag tells which, and whether
@@ -54,8 +53,6 @@ module rxa_flit_read (
     // decode the output state
     assign take_second = flit_valid && !flit_beat;
     assign hold = flit_valid && !flit_ready;
-    assign release_valid = flit_valid && flit_beat && flit_ready;
-    assign release_slot = beat_slot;
 
     // match the head flit against R0 and the read data
     wire head_in_row0 = row0_valid && row0_slot == head_slot;
@@ -65,42 +62,57 @@ module rxa_flit_read (
     wire head_row1_written = !(pending_last_row[head_link] && link_slot[5 * head_link +: 5] == head_slot);
 
     // Every next value is built as if flit_ready were high, and flit_ready
-    // only chooses it over the held value, because it comes late and
-    // reaches every output, R0 and queue bit. Where no beat starts, the
-    // output and R1 take write data that nobody reads, since flit_valid
-    // falls and R1 serves only a held first beat.
+    // only chooses it over the held value in the output register. Where no
+    // beat starts, the output and R1 take write data that nobody reads,
+    // since flit_valid falls and R1 serves only the second beat.
     wire buffer_ready = !queue_empty && head_in_row0 && read_head_row1;
     wire through_ready = queue_empty && row0_early && write_enable && write_row && write_link == row0_link;
     assign row1_read = !take_second && buffer_ready;
     assign row1_write = !take_second && !buffer_ready;
     assign first_wanted = row1_read || (row1_write && through_ready);
-    assign first_beat = !hold && first_wanted;
     assign first_beat_link = buffer_ready ? head_link : row0_link;
 
-    // load R0 for the head, or let an open R0 follow the write data
+    // Pop the queue and free the slot from registered copies of the output's
+    // advance and of the last beat's handshake, which keeps flit_ready out of
+    // the queue and the slot pool. The queue shows the entries behind a pop
+    // while it is pending.
+    wire first_beat = !hold && first_wanted;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            pop <= 1'b0;
+            release_valid <= 1'b0;
+        end else begin
+            pop <= first_beat;
+            release_valid <= flit_valid && flit_beat && flit_ready;
+        end
+        release_slot <= beat_slot;
+    end
+
+    // Load R0 for the head, or let an open R0 follow the write data. R1 takes
+    // the whole second beat with the first, so R0 is free once the first beat
+    // has left it.
     wire row0_stale = row0_valid && !take_second && !row0_early && queue_empty;
     wire row0_open = !row0_valid || take_second || row0_stale;
-    assign row0_busy = take_second && !flit_ready;
     assign row0_read = !queue_empty && read_head_row0 && !head_in_row0;
     assign row0_follow = queue_empty && row0_open;
-    wire row0_from_read = !row0_busy && row0_read;
-    wire row0_from_write = !row0_busy && row0_follow && write_enable && !write_row;
+    wire row0_from_write = row0_follow && write_enable && !write_row;
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
             row0_valid <= 1'b0;
             row0_early <= 1'b0;
-        end else if (row0_from_read) begin
+        end else if (row0_read) begin
             row0_valid <= 1'b1;
             row0_early <= 1'b0;
         end else if (row0_from_write) begin
             row0_valid <= 1'b1;
             row0_early <= 1'b1;
-        end else if (!row0_busy && row0_follow) begin
+        end else if (row0_follow) begin
             row0_valid <= 1'b0;
             row0_early <= 1'b0;
         end else begin
-            if (take_second && flit_ready) begin
+            if (take_second) begin
                 row0_valid <= 1'b0;
             end else if (row0_early && flit_cancel[row0_link]) begin
                 row0_valid <= 1'b0;
@@ -109,7 +121,7 @@ module rxa_flit_read (
                 row0_early <= 1'b0;
             end
         end
-        if (row0_from_read) begin
+        if (row0_read) begin
             row0_slot <= head_slot;
             row0_link <= head_link;
         end else if (row0_from_write) begin
@@ -132,7 +144,8 @@ module rxa_flit_read (
         if (queue_empty) begin
             want_read = 1'b0;
         end else if (buffer_ready) begin
-            want_read = queue_several;
+            // keep the head's second row while a first beat waits in the output
+            want_read = queue_several && !take_second;
             want_slot = second_slot;
         end else if (head_in_row0 || read_head_row0) begin
             want_read = !read_head_row1 && head_row1_written;
@@ -169,7 +182,6 @@ module rxa_flit_read (
     // check the sequencing
     always @(posedge core_clk) begin
         if (rst_n) begin
-            assert (!(buffer_ready && take_second));
             assert (!(row0_read && row0_follow));
         end
     end

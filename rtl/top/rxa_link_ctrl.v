@@ -6,8 +6,11 @@ module rxa_link_ctrl (
 
     // settings
     input  wire [2:0]   bifurcation,
+    input  wire [2:0]   link_shape,
     input  wire [3:0]   reverse,
+    input  wire         link_cfg_changed,
     input  wire [3:0]   soft_reset,
+    input  wire [3:0]   soft_reset_rise,
 
     // quad flags
     input  wire [3:0]   q2t_valid,
@@ -58,45 +61,70 @@ module rxa_link_ctrl (
     localparam [4:0] FLUSH_SETTLE = 5'd24;
     localparam [4:0] PARKED_FRESH = 5'd21;
 
-    // decode link quads, bit 4k+q
-    reg [15:0] link_quads;
-    reg [11:0] index_mask;
+    // build the link masks from the registered shape, bit 4k+q
+    wire        shape_x16      = link_shape[0];
+    wire        shape_x8_low   = link_shape[1];
+    wire        shape_x8_high  = link_shape[2];
+    wire [15:0] link_quads;
+    wire [11:0] index_mask;
 
-    always @(*) begin
-        case (bifurcation)
-            3'd1: begin
-                link_quads = 16'h0C03;
-                index_mask = 12'o7373;
-            end
-            3'd2: begin
-                link_quads = 16'h8403;
-                index_mask = 12'o7773;
-            end
-            3'd3: begin
-                link_quads = 16'h0C21;
-                index_mask = 12'o7377;
-            end
-            3'd4: begin
-                link_quads = 16'h8421;
-                index_mask = 12'o7777;
-            end
-            default: begin
-                link_quads = 16'h000F;
-                index_mask = 12'o7771;
-            end
-        endcase
+    assign link_quads[3:0]   = {shape_x16, shape_x16, shape_x16 | shape_x8_low, 1'b1};
+    assign link_quads[7:4]   = {2'b00, ~shape_x16 & ~shape_x8_low, 1'b0};
+    assign link_quads[11:8]  = {shape_x8_high, ~shape_x16, 2'b00};
+    assign link_quads[15:12] = {~shape_x16 & ~shape_x8_high, 3'b000};
+
+    assign index_mask[2:0]   = {~shape_x16 & ~shape_x8_low, ~shape_x16, 1'b1};
+    assign index_mask[5:3]   = 3'b111;
+    assign index_mask[8:6]   = {~shape_x8_high, 2'b11};
+    assign index_mask[11:9]  = 3'b111;
+
+    // Mask quads in reset or about to enter it. The register equals the in-reset status
+    // taken a cycle late or the registered soft reset, which is safe because the soft
+    // reset command leads the in-reset flag by two cycles.
+    reg  [3:0]  quad_live;
+    wire [15:0] lane_live = {{4{quad_live[3]}}, {4{quad_live[2]}}, {4{quad_live[1]}}, {4{quad_live[0]}}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            quad_live <= 4'b1111;
+        end else begin
+            quad_live <= ~(q2t_in_reset | soft_reset);
+        end
     end
-
-    // Mask quads in reset or about to enter it. The in-reset flag is taken from its register
-    // a cycle late, which is safe because the soft reset command leads it by two cycles.
-    wire [3:0]  quad_ignore = st_in_reset | t2q_soft_reset;
-    wire [15:0] lane_live = ~{{4{quad_ignore[3]}}, {4{quad_ignore[2]}}, {4{quad_ignore[1]}}, {4{quad_ignore[0]}}};
 
     // detect new events
     reg  [15:0] error_previous;
     wire [15:0] error_rise = q2t_error & ~error_previous & lane_live;
-    wire [3:0]  soft_rise = soft_reset & ~t2q_soft_reset;
-    wire        config_change = (bifurcation != path_bifurcation) | (reverse != path_reverse);
+
+    // A lane times out only if it parked at 32 words or fewer and filled while waiting. A
+    // lane that parks above the mark still holds the backlog of an earlier flush and would
+    // otherwise time out at every park.
+    reg  [15:0] parked_low;
+    wire [15:0] parked_filled = q2t_parked & q2t_fill_high;
+
+    // reduce each quad's lane flags
+    wire [3:0] quad_locked;
+    wire [3:0] quad_parked;
+    wire [3:0] quad_fill_low;
+    wire [3:0] quad_fill_high;
+    wire [3:0] quad_parked_full;
+    wire [3:0] quad_parked_high;
+    wire [3:0] quad_error;
+
+    genvar k;
+    genvar q;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : quad_flags
+            assign quad_locked[q]      = &q2t_lock[4 * q +: 4];
+            assign quad_parked[q]      = &q2t_parked[4 * q +: 4];
+            assign quad_fill_low[q]    = quad_live[q] & (|q2t_fill_low[4 * q +: 4]);
+            assign quad_fill_high[q]   = quad_live[q] & (|q2t_fill_high[4 * q +: 4]);
+            assign quad_parked_full[q] = quad_live[q] & (|parked_filled[4 * q +: 4]);
+            assign quad_parked_high[q] = quad_live[q] & (|(parked_filled[4 * q +: 4] & parked_low[4 * q +: 4]));
+            assign quad_error[q]       = |error_rise[4 * q +: 4];
+        end
+    endgenerate
 
     // compare the quads' word flags
     wire [2:0] quad0_flags = {q2t_valid[0], q2t_skip[0], q2t_boundary[0]};
@@ -113,90 +141,87 @@ module rxa_link_ctrl (
     assign disagree[2] = link_quads[11] & (quad3_flags != quad2_flags);
     assign disagree[3] = 1'b0;
 
-    // A lane times out only if it parked at 32 words or fewer and filled while waiting. A
-    // lane that parks above the mark still holds the backlog of an earlier flush and would
-    // otherwise time out at every park.
-    reg  [15:0] parked_low;
-
     wire [3:0] up_now;
     wire [3:0] quad_ignored;
-    wire [3:0] parked_fresh;
-    wire [3:0] fill_high_any;
     wire [3:0] error_any;
     wire [3:0] counted_flush;
     wire [3:0] flush_now;
     wire [3:0] release_now;
     wire [3:0] released_next;
-    wire [3:0] hold_now;
     wire [3:0] read_next;
     wire [3:0] skip_next;
 
-    genvar k;
-    genvar q;
+    // Keep the freshness of the flags in registers next to the hold-off count, so that
+    // each decision starts from a flop.
+    reg  [3:0] parked_fresh;
+    reg  [3:0] errors_fresh;
+    reg  [3:0] hold_allowed;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : link
 
-            // reduce lane flags
-            wire [3:0]  quads = link_quads[4 * k +: 4];
-            wire [15:0] lanes = {{4{quads[3]}}, {4{quads[2]}}, {4{quads[1]}}, {4{quads[0]}}};
+            // combine the link's quads
+            wire [3:0] quads = link_quads[4 * k +: 4];
 
-            wire all_parked   = &(q2t_parked | ~lanes);
-            wire fill_low_any = |(q2t_fill_low & lanes & lane_live);
-            wire parked_full  = |(q2t_parked & q2t_fill_high & lanes & lane_live);
-            wire parked_high  = |(q2t_parked & q2t_fill_high & parked_low & lanes & lane_live);
-            wire soft_entered = |(quads & soft_rise);
+            wire all_parked    = &(quad_parked | ~quads);
+            wire fill_low_any  = |(quad_fill_low & quads);
+            wire fill_high_any = |(quad_fill_high & quads);
+            wire parked_full   = |(quad_parked_full & quads);
+            wire parked_high   = |(quad_parked_high & quads);
+            wire soft_entered  = |(soft_reset_rise & quads);
 
-            assign quad_ignored[k]  = |(quads & quad_ignore);
-            assign up_now[k]        = (|quads) & (&(q2t_lock | ~lanes)) & ~quad_ignored[k];
-            assign fill_high_any[k] = |(q2t_fill_high & lanes & lane_live);
-            assign error_any[k]     = |(error_rise & lanes);
+            assign quad_ignored[k] = |(quads & ~quad_live);
+            assign up_now[k]       = (|quads) & (&(quad_locked | ~quads)) & ~quad_ignored[k];
+            assign error_any[k]    = |(quad_error & quads);
 
             reg  [4:0] holdoff;
             reg  [2:0] hold_recent;
             reg  [2:0] word_count;
-
-            assign parked_fresh[k] = (holdoff <= PARKED_FRESH);
-            wire   errors_fresh    = (holdoff == 5'd0) | st_flit_lock[k];
 
             // check flit boundaries
             wire flit_lock_fail = st_flit_lock[k]
                                 & (disagree[k] | (q2t_valid[k] & q2t_boundary[k] & (|word_count)));
 
             // count flushes of an up link
+            wire link_fault = (error_any[k] & errors_fresh[k])
+                            | (~st_flit_lock[k] & parked_fresh[k] & parked_high)
+                            | flit_lock_fail
+                            | soft_entered;
+
             assign counted_flush[k] = st_link_up[k]
-                                    & ((~up_now[k] & ~quad_ignored[k])
-                                       | (error_any[k] & errors_fresh)
-                                       | (~st_flit_lock[k] & parked_fresh[k] & parked_high)
-                                       | flit_lock_fail
-                                       | soft_entered
-                                       | config_change);
+                                    & ((~up_now[k] & ~quad_ignored[k]) | link_fault | link_cfg_changed);
 
             // Flush silently when the link goes up or down. While it is not up, a parked lane
             // that passes 32 words is flushed as well, to keep stale words out of the FIFOs
-            // and avoid overflow while another lane regains lock.
-            wire   idle_full        = ~st_link_up[k] & ~up_now[k] & parked_fresh[k] & parked_full;
+            // and avoid overflow while another lane regains lock. The terms of a counted
+            // flush that a change of st_link_up already covers are left out here.
+            wire idle_full = ~st_link_up[k] & ~up_now[k] & parked_fresh[k] & parked_full;
 
-            assign flush_now[k]     = counted_flush[k] | (st_link_up[k] ^ up_now[k]) | idle_full | config_change;
+            assign flush_now[k] = (st_link_up[k] ^ up_now[k]) | (st_link_up[k] & link_fault) | idle_full | link_cfg_changed;
 
             // release when all lanes park
-            assign release_now[k]   = st_link_up[k] & up_now[k] & ~st_flit_lock[k] & all_parked
-                                    & parked_fresh[k] & ~flush_now[k];
-            assign released_next[k] = ~flush_now[k] & (st_flit_lock[k] | release_now[k]);
+            wire release_ready = st_link_up[k] & up_now[k] & all_parked & parked_fresh[k];
+
+            assign release_now[k]   = release_ready & ~st_flit_lock[k] & ~flush_now[k];
+            assign released_next[k] = ~flush_now[k] & (st_flit_lock[k] | release_ready);
 
             // A hold or a release reaches the fill flags three cycles later (quad command
             // register, read pointer, flag register). Flags of those cycles are ignored to
             // hold once per drift step.
-            assign hold_now[k]      = st_flit_lock[k] & fill_low_any & ~(|hold_recent);
-            assign read_next[k]     = released_next[k] & ~hold_now[k];
-            assign skip_next[k]     = released_next[k] & fill_high_any[k];
+            wire hold_now = st_flit_lock[k] & fill_low_any & hold_allowed[k];
+
+            assign read_next[k] = released_next[k] & ~hold_now;
+            assign skip_next[k] = released_next[k] & fill_high_any;
 
             // count words within the flit
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    holdoff     <= 5'd0;
-                    hold_recent <= 3'd0;
-                    word_count  <= 3'd0;
+                    holdoff         <= 5'd0;
+                    parked_fresh[k] <= 1'b1;
+                    errors_fresh[k] <= 1'b1;
+                    hold_recent     <= 3'd0;
+                    hold_allowed[k] <= 1'b1;
+                    word_count      <= 3'd0;
                 end else begin
                     if (flush_now[k]) begin
                         holdoff <= FLUSH_SETTLE;
@@ -204,7 +229,12 @@ module rxa_link_ctrl (
                         holdoff <= holdoff - 5'd1;
                     end
 
-                    hold_recent <= {hold_recent[1:0], hold_now[k] | release_now[k]};
+                    // follow holdoff <= PARKED_FRESH and holdoff == 0 one cycle ahead
+                    parked_fresh[k] <= ~flush_now[k] & (holdoff <= PARKED_FRESH + 5'd1);
+                    errors_fresh[k] <= (~flush_now[k] & (holdoff <= 5'd1)) | released_next[k];
+
+                    hold_recent     <= {hold_recent[1:0], hold_now | release_now[k]};
+                    hold_allowed[k] <= ~(hold_recent[1] | hold_recent[0] | hold_now | release_now[k]);
 
                     if (!released_next[k]) begin
                         word_count <= 3'd0;
@@ -279,7 +309,7 @@ module rxa_link_ctrl (
                 end else begin
                     t2q_soft_reset[q] <= soft_reset[q];
                     t2q_reverse[q]    <= |(links & reverse);
-                    t2q_flush[q]      <= |(links & flush_now);
+                    t2q_flush[q]      <= quad_flush;
                     t2q_release[q]    <= |(links & release_now);
                     t2q_read[q]       <= |(links & read_next);
                     t2q_skip_en[q]    <= |(links & skip_next);
@@ -290,8 +320,8 @@ module rxa_link_ctrl (
     endgenerate
 
     // register status and events
-    wire [47:0] os_type_live = q2t_os_type & {{12{~quad_ignore[3]}}, {12{~quad_ignore[2]}},
-                                              {12{~quad_ignore[1]}}, {12{~quad_ignore[0]}}};
+    wire [47:0] os_type_live = q2t_os_type & {{12{quad_live[3]}}, {12{quad_live[2]}},
+                                              {12{quad_live[1]}}, {12{quad_live[0]}}};
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -9,7 +9,6 @@ module rxa_reassembly (
     input  wire          take_second,
     input  wire          row1_read,
     input  wire          row1_write,
-    input  wire          row0_busy,
     input  wire          row0_read,
     input  wire          row0_follow,
     output wire [1023:0] beat_next
@@ -37,41 +36,38 @@ module rxa_reassembly (
                             | ({1024{!row0_read && !row0_follow}} & row0);
 
     always @(posedge core_clk) begin
-        row0 <= row0_busy ? row0 : row0_next;
+        row0 <= row0_next;
     end
 
     // Each output byte takes one fixed byte for the first beat and one for
-    // the second. Bytes of the last row that the second beat needs are kept
-    // in R1, which therefore holds only 85 of the 128 bytes. R1 reloads
-    // whenever the output holds no first beat, since only the second beat
-    // reads it.
+    // the second. R1 takes the whole second beat together with the first,
+    // from R0 and from the row that completes the flit, and holds it while
+    // the first beat is out, so R0 is free for the next flit at once.
     genvar out;
     generate
         for (out = 0; out < 128; out = out + 1) begin : g_byte
             localparam integer FIRST = codeword_byte(out);
             localparam integer SECOND = codeword_byte(128 + out);
-            wire [7:0] second;
+            reg  [7:0] row1;
+            wire [7:0] second_next;
             wire [7:0] candidate;
 
             if (SECOND < 128) begin : g_second_row0
-                assign second = row0[8 * SECOND +: 8];
+                assign second_next = row0[8 * SECOND +: 8];
             end else begin : g_second_row1
-                reg [7:0] row1;
+                assign second_next = ({8{row1_read}} & read_data[8 * (SECOND - 128) +: 8])
+                                   | ({8{row1_write}} & write_data[8 * (SECOND - 128) +: 8]);
+            end
 
-                always @(posedge core_clk) begin
-                    row1 <= ({8{row1_read}} & read_data[8 * (SECOND - 128) +: 8])
-                          | ({8{row1_write}} & write_data[8 * (SECOND - 128) +: 8])
-                          | ({8{take_second}} & row1);
-                end
-
-                assign second = row1;
+            always @(posedge core_clk) begin
+                row1 <= take_second ? row1 : second_next;
             end
 
             // keep the read data one select level from the output
             if (FIRST < 128) begin : g_first_row0
-                assign candidate = take_second ? second : row0[8 * FIRST +: 8];
+                assign candidate = take_second ? row1 : row0[8 * FIRST +: 8];
             end else begin : g_first_row1
-                assign candidate = ({8{take_second}} & second)
+                assign candidate = ({8{take_second}} & row1)
                                  | ({8{row1_read}} & read_data[8 * (FIRST - 128) +: 8])
                                  | ({8{row1_write}} & write_data[8 * (FIRST - 128) +: 8]);
             end

@@ -20,7 +20,9 @@ module rxa_stage #(
     output wire          write_request,
     output wire          write_row,
     output wire          pending_last_row,
-    output wire [1023:0] row_view
+    output wire [15:0]   row_source,
+    output wire [3:0]    row_from_main,
+    output wire [1023:0] row_main
 );
 
     // Link 0 always wins the write port, so it never holds a finished row
@@ -31,6 +33,9 @@ module rxa_stage #(
     localparam KEPT = (LINK == 0) ? 3 : 4;
     localparam SPILL = (LINK >= 2);
 
+    // The word controls arrive a cycle ahead of link_data. Every decision is
+    // made in that cycle, and the quarter loads are registered beside each
+    // 64-bit group of the row, so that the data cycle only moves words.
     reg  busy;
     wire pending;
     wire pending_row;
@@ -91,19 +96,25 @@ module rxa_stage #(
         end
     endgenerate
 
-    // store quarters and build the row view
+    // store quarters and name the row's sources
     genvar quarter;
+    genvar group;
     generate
         for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_quarter
             wire [255:0] aligned;
+            wire [3:0]   source;
 
+            // pick the link_data quarter that this quarter of the row takes
             if (LINK == 0) begin : g_link0
                 assign aligned = wide16 ? link_data[256 * quarter +: 256]
                                : (wide8 ? link_data[256 * (quarter % 2) +: 256] : link_data[255:0]);
+                assign source = wide16 ? (4'b0001 << quarter) : (wide8 ? (4'b0001 << (quarter % 2)) : 4'b0001);
             end else if (LINK == 2) begin : g_link2
                 assign aligned = wide8 ? link_data[256 * (2 + quarter % 2) +: 256] : link_data[767:512];
+                assign source = wide8 ? (4'b0001 << (2 + quarter % 2)) : 4'b0100;
             end else begin : g_narrow
                 assign aligned = link_data[256 * LINK +: 256];
+                assign source = 4'b0001 << LINK;
             end
 
             if (quarter < KEPT) begin : g_kept
@@ -113,41 +124,74 @@ module rxa_stage #(
                             || (narrow && word_index[1:0] == NUMBER);
                 wire last_covered = wide16 || (wide8 && NUMBER[1]) || NUMBER == 2'd3;
                 wire word_here = accept && covered;
-                reg [255:0] main;
                 wire to_main = word_here && !hold_row && !straight;
+                wire direct = !pending && last_covered;
 
-                if (SPILL && quarter < 2) begin : g_spill
-                    reg [255:0] spill;
-                    wire from_spill = pending && write_grant && !word_here;
+                assign row_source[4 * quarter +: 4] = direct ? source : 4'b0000;
+                assign row_from_main[quarter] = !direct;
 
-                    // park the next row's first words while the row waits
-                    always @(posedge core_clk) begin
-                        if (word_here && hold_row) begin
-                            spill <= aligned;
+                for (group = 0; group < 4; group = group + 1) begin : g_group
+                    reg        load_main;
+                    reg [63:0] main;
+
+                    if (SPILL && quarter < 2) begin : g_spill
+                        reg        load_spill;
+                        reg        from_spill;
+                        reg [63:0] spill;
+
+                        // park the next row's first words while the row waits
+                        always @(posedge core_clk) begin
+                            if (!rst_n) begin
+                                load_main <= 1'b0;
+                                load_spill <= 1'b0;
+                                from_spill <= 1'b0;
+                            end else begin
+                                load_main <= to_main;
+                                load_spill <= word_here && hold_row;
+                                from_spill <= pending && write_grant && !word_here;
+                            end
                         end
-                        if (to_main) begin
-                            main <= aligned;
-                        end else if (from_spill) begin
-                            main <= spill;
+
+                        always @(posedge core_clk) begin
+                            if (load_spill) begin
+                                spill <= aligned[64 * group +: 64];
+                            end
+                            if (load_main) begin
+                                main <= aligned[64 * group +: 64];
+                            end else if (from_spill) begin
+                                main <= spill;
+                            end
+                        end
+                    end else begin : g_plain
+                        always @(posedge core_clk) begin
+                            if (!rst_n) begin
+                                load_main <= 1'b0;
+                            end else begin
+                                load_main <= to_main;
+                            end
+                        end
+
+                        always @(posedge core_clk) begin
+                            if (load_main) begin
+                                main <= aligned[64 * group +: 64];
+                            end
                         end
                     end
-                end else begin : g_plain
-                    always @(posedge core_clk) begin
-                        if (to_main) begin
-                            main <= aligned;
-                        end
-                    end
 
+                    assign row_main[256 * quarter + 64 * group +: 64] = main;
+                end
+
+                if (!(SPILL && quarter < 2)) begin : g_check
                     always @(posedge core_clk) begin
                         if (rst_n) begin
                             assert (!(word_here && hold_row));
                         end
                     end
                 end
-
-                assign row_view[256 * quarter +: 256] = (!pending && last_covered) ? aligned : main;
             end else begin : g_direct
-                assign row_view[256 * quarter +: 256] = aligned;
+                assign row_source[4 * quarter +: 4] = source;
+                assign row_from_main[quarter] = 1'b0;
+                assign row_main[256 * quarter +: 256] = 256'd0;
             end
         end
     endgenerate
