@@ -23,6 +23,9 @@ module rxa_reset_sync (
     end
 
     // In scan shift and capture the reset pin drives every functional reset directly.
-    assign rst_n = scan_mode ? test_rst_n : rst_stage2;
+    // Written as an OR rather than a mux, because a mux is mapped glitch-free with a
+    // consensus term that leaves the pin a path to the flops in functional mode. The two
+    // agree, since arst_n is low whenever test_rst_n is low.
+    assign rst_n = rst_stage2 | (scan_mode & test_rst_n);
 
 endmodule
