@@ -59,7 +59,8 @@ foreach pattern [setting SYNTH_DONT_TOUCH] {
     }
 }
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Keep the stages beside the netlist as hints for the equivalence check
+synthesize -effort [setting SYNTH_EFFORT medium] -stages [setting SYNTH_STAGES [file dirname $netlist]/stages]
 
 # Write the flat netlist and the reports
 write_netlist -flat -paths $netlist

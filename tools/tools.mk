@@ -13,8 +13,9 @@ PNR_FLAGS ?= -exit -no_splash -threads $(THREADS)
 PNR_RUN    = $(PNR) $(PNR_FLAGS)
 
 # Simulation and equivalence
-SIM   ?= poppy
-EQUIV ?= eqcheck
+SIM       ?= poppy
+EQUIV     ?= eqcheck
+EQUIV_RUN  = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh
 
 # Versions, for the stamps of the stages
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR) --version 2>/dev/null | head -1)
