@@ -1,14 +1,20 @@
 Margay-RXA design review
 ========================
 
-The plan was reviewed by reading it against the requirements, and each finding
-below was worked through a concrete case before the plan took its fix. A later
-change to the architecture gets the same review, and its findings are added to
-this table.
+Each row below is a finding against the plan, with the concrete case that
+showed it, the fix that the design took and what covers the case now.
+Findings 1 to 11 came from the first reading of the plan against the
+requirements, and 12 to 16 from the second. A later change to the
+architecture is read the same way, and its findings are added to this table.
+
+Bench runs are named by their test (``test=latency``), flow runs by their
+record in runs/ and their time of 2026-12-20, and the project's own checks by
+their make target. Where a case is not covered yet, the last column says what
+is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 30 8 30 28
 
    * - no.
      - failing case
@@ -24,8 +30,10 @@ this table.
        The link then streams on one read command and removes ordered-set
        words for the whole link on one edge, and the latency counts the loop
        once.
-     - bench run test=latency after 50 SKP ordered sets at 0 and +/-300 ppm,
-       and bench run test=ppm
+     - Bench run ``test=latency``, which measures after 50 SKP ordered sets
+       at 0, +300 and -300 ppm (worst 21 cycles with the RTL of 18:28,
+       runs/timing-rtl.rst), and bench run ``test=ppm`` (four x4 links at
+       +300 and -300 ppm for 60,000 cycles).
    * - 2
      - A soft reset of quad 1 with lane 4's pointers at 40 returned the write
        pointer to 0 (four Gray bits at once) while the read side kept its
@@ -36,8 +44,9 @@ this table.
        through the asynchronous input of its reset synchronizer. The core
        side leaves reset only after the receive side reports its reset done
        through a synchronizer, and a soft reset takes the whole link down.
-     - bench run test=resets (soft reset of a quad in mid-traffic and with
-       its receive clock stopped, ``rst_n`` with a receive clock stopped)
+     - Bench run ``test=resets`` (soft reset of each quad in traffic, of
+       quad 2 with its receive clock stopped and of quad 1 for only two
+       packets, and ``rst_n`` with quad 3's receive clock stopped).
    * - 3
      - At x16 a bit error at the end of a SKP ordered set on lane 9 removed
        its boundary, the other 15 lanes parked, and with no read pointer
@@ -46,10 +55,12 @@ this table.
      - serious
      - The read pointer crosses back, so the write side stops at full and
        flags an overflow. A park timeout, an overflow or a loss of flit lock
-       flushes the link, every lane discards to its next boundary and parks
-       again, and ``st_flush`` reports it.
-     - bench run test=errors (corrupted SKP end on one lane, bit slip, false
-       ordered set)
+       flushes the link, every lane discards its head and then reads to its
+       next boundary and parks again, and ``st_flush`` reports it.
+     - Bench run ``test=errors`` (corrupted SKP end on each lane in turn,
+       bit slip on one lane), bench run ``test=idle`` (one lane falls behind
+       until a FIFO overflows) and bench run ``test=lock`` (a lane parked on
+       a slipped marker times out).
    * - 4
      - ``rst_n`` fell at 3.4 ns with ``cfg_in_valid`` and ``cfg_in_ready``
        high, the ready flop stayed high until 4.0 ns, the link controller
@@ -61,9 +72,10 @@ this table.
        asynchronously asserted reset. ``cfg_in_last`` and ``cfg_out_last``
        frame each packet, and a malformed packet or one cut by a reset is
        dropped whole.
-     - bench run test=resets (``rst_n`` in traffic, cutting a write and a
-       waiting response) and bench run test=config (malformed and
-       back-to-back packets)
+     - Bench run ``test=resets`` (``rst_n`` in traffic, cutting a write and
+       a waiting response, with the three ports checked at once) and bench
+       run ``test=config`` (malformed packets, back-to-back packets with
+       ``cfg_out`` back-pressure).
    * - 5
      - The lock count changed from 4 to 3 (100 to 011) while a lane hunted,
        the per-bit synchronizers showed 000 for one cycle, and the lane
@@ -71,16 +83,21 @@ this table.
      - serious
      - Receive settings change only while their domain is in reset and are
        loaded as one bundle as it leaves reset. A lock count of 0 acts as 1.
-     - bench run test=lock (receive settings written while the quads run)
-       and the bundle-load assertion
+     - Bench run ``test=lock`` (receive settings written while the quads
+       run, lock count 0) and the ``settings_static`` assertion of the
+       quad's settings bundle, which every bench run carries.
    * - 6
      - Beat 0 in codeword order holds 85 bytes of row 0 and 43 of row 1, so
        with one row register a flit needed three buffer reads and the output
        fell to 85 bytes per cycle.
      - serious
-     - Two row registers (R0 and R1) stand in front of the output register,
-       one row is read per beat, and the bypass uses the same registers.
-     - bench run test=workload, through the buffer and through the bypass
+     - R0 holds row 0 of a flit, and one row is read per beat. R1 takes the
+       whole of beat 1 on the edge at which beat 0 enters the output
+       register, so R0 is free for the next flit at once. The path that
+       bypasses the buffer uses the same registers.
+     - Bench run ``test=workload`` (x16 with ``flit_ready`` high through the
+       bypass at 128 bytes per cycle, then short stalls through the buffer)
+       and bench run ``test=backpressure``.
    * - 7
      - Four x4 links released in step completed rows on one edge, round robin
        wrote the last of them 3 cycles late while more chunks arrived, and
@@ -88,31 +105,44 @@ this table.
        link overwrote chunks.
      - serious
      - A row is written in the cycle its last chunk arrives, straight from
-       the crossbar, in fixed priority by link ID. The plan proves the
-       staging size of each link for every bifurcation.
-     - bench run test=throughput in four x4 and in x8 + x4 + x4 with all
-       links released on one edge
+       the crossbar register, in fixed priority by link ID. The plan proves
+       the staging size of each link for every bifurcation (4,864 flops).
+     - Bench run ``test=throughput`` (four x4 and x8 + x4 + x4 with all
+       links released on one edge, 200 beats in 200 cycles, and the other
+       bifurcations staggered), with the staging bounds as assertions in
+       every bench run.
    * - 8
      - About 1,860 wires crossed the strip's centre (crossbar 1,024 with
        reversal, reassembly at least 688, control, scan and clock about 150)
        against 875 tracks on M4 and M6 beside the buffer macros in a 40 um
        strip.
      - serious
-     - The strip height is set from the count (outline about 650 x 130 um,
-       quads 150 x 60 um), and the placement of the buffer macros and the
-       order of the ``flit_data`` pins cut the crossings to about 740. The
-       plan gives the count.
-     - top global route congestion map in runs/, before RTL freeze
+     - The strip height is set from the count and from global routes
+       (outline 588.8 x 125 um, quads 129.36 x 50.76 um, a 70 um strip). The
+       even buffer macros stand in the west half and the odd ones in the
+       east half, the pairs are spread with 30 um channels and 60 um at the
+       middle, and each ``flit_data`` byte stands at the mean position of
+       its two sources. The plan derives about 1,370 crossing wires for this
+       arrangement.
+     - runs/top-strip.rst (global routes of 16:25 to 17:15),
+       runs/top-groute.rst (17:52, 1,073 tracks of overflow) and
+       runs/timing-rtl.rst (18:28, 135 tracks). Still missing are a
+       detailed route of the top and a passing ``make own-strip-congestion``,
+       which fails because the global routes of 18:59 and 19:12 did not
+       finish (runs/own-checks.rst).
    * - 9
      - The top held about 10,400 flops (3,750 um2), more than the 2,720 um2
        that the first estimate gave the whole top, and the flops beside the
        buffer needed 128% of the area there.
      - serious
-     - The top is carried at about 19,000 cells. R0, R1 and the output
-       register sit above the buffer and the staging below it in the taller
-       strip, and the spare area and SLVT share follow the real counts.
-     - first synthesis cell count by unit and the strip density map at the
-       top's placement, both in runs/
+     - The taller strip keeps 21 um of rows above and below the buffer for
+       R0, R1, the output register and the staging, and the top is carried
+       at its synthesized size (36,494 cells, 9,561 flops). The spare area
+       and the SLVT share follow the real counts.
+     - runs/synthesis-first.rst (synthesis by unit, 16:19) and
+       runs/placement.rst (the placed top of 17:52 at 53% with the quads),
+       with the density map of the last placement in runs/. No run reports
+       the density of the rows beside the buffer on their own yet.
    * - 10
      - Change 1 puts the ``t2q_release`` register into the skip decision, so
        an A0 that closed that path with 20 ps fails in B1 after one spare
@@ -121,16 +151,23 @@ this table.
      - serious
      - The 120 ps reserve covers every path that ends at the D pin of a
        lane's read-address flop and starts at the read pointer, the
-       synchronized write pointer, the tag array, or the ``t2q_release`` or
-       ``t2q_skip_en`` register.
-     - the project's report of the reserved paths in every A0 run
+       synchronized write pointer, the tag array, or the release or
+       skip-enable register, each lane against the registers of all four.
+       The flow's setup repair holds it with extra uncertainty on these
+       flops.
+     - ``make own-b1-reserve`` on the final quad (read-address flops
+       +272.8 ps at 19:14, runs/own-checks.rst), the read-address report of
+       every flow stage, and the per-lane slack of 17:52 and 18:19 in
+       runs/timing-rtl.rst.
    * - 11
      - A non-zero bit offset needs the next raw word, which turned the first
        table's 21 cycles at x4 into 22, with no margin.
      - minor
      - The pipeline was cut again with the offset and the release loop
        counted, which gives 15, 17 and 21 cycles at x16, x8 and x4.
-     - bench run test=latency at non-zero offsets
+     - Bench run ``test=latency`` (bit offsets 1 to 63, 15, 17 and 21
+       cycles) and bench run ``test=lock`` (lock at every offset in both
+       polarities).
    * - 12
      - After release, one bit error in a SKP word of one lane made that lane
        keep the word as data, so it slipped by one word against the others
@@ -139,8 +176,10 @@ this table.
      - After release, ordered-set and boundary decisions come from a 3-of-4
        vote of the quad's lanes. A lane that disagrees with the vote at two
        boundaries in a row raises an error.
-     - bench run test=errors (bit error in one lane's SKP word, false
-       ordered set in the data of one lane)
+     - Bench run ``test=errors`` (bit error in each lane's SKP word, false
+       ordered set in the data of each lane, false ordered set on three lanes
+       of a quad) and bench run ``test=ppm`` (bit error in each lane's SKP
+       word while ordered sets are removed early).
    * - 13
      - A flush left half a flit of a link in staging and its row 0 in the
        buffer, so the link's next flit was assembled from two flits.
@@ -148,7 +187,9 @@ this table.
      - A flush clears the link's staging and row count and frees the slot of
        its unfinished flit. A flit is queued only once its last bytes have
        arrived.
-     - bench run test=flush with four x4 links and half a flit staged
+     - Bench run ``test=flush`` (flit lock lost in mid-flit and soft resets
+       on four x4, x8 + x4 + x4 and x4 + x4 + x8 links, every flit checked
+       against the model).
    * - 14
      - With a low-water mark of 2 and a 3-cycle loop the hold reached the
        FIFOs after they had run empty, and at -300 ppm the hold lasted 4
@@ -157,15 +198,18 @@ this table.
      - The low-water mark is 3 words. The link control counts holds in
        flight, so drift costs one held cycle at a time, and a read of an
        empty FIFO is an underflow error that flushes the link.
-     - bench run test=latency at -300 ppm, bench run test=ppm and bench run
-       test=idle
+     - Bench run ``test=latency`` at -300 ppm, bench run ``test=ppm`` and
+       bench run ``test=idle`` (electrical idle on one lane). The 22 cycles
+       of a flit that straddles a hold are derived only, because a latency
+       phase measures 40 flits and rarely meets a hold.
    * - 15
      - Nothing defined what happens when the flit buffer is full.
      - serious
      - A slot for the whole flit is reserved at its first bytes. If none is
        free, the whole flit is discarded, flit lock is kept, and ``st_drop``
        and a counter report it.
-     - bench run test=backpressure
+     - Bench run ``test=backpressure`` (``flit_ready`` low until the buffer
+       is full, four x4 links discarding, a stall shorter than the buffer).
    * - 16
      - The B1 reserve left out the fill-flag path that change 1 alters.
      - serious
@@ -173,5 +217,8 @@ this table.
        the synchronized write pointer to the D pin of each lane's fill-high
        flag, and the ECO is tried on the routed A0 database before the A0
        freeze.
-     - the project's report of the reserved paths in every A0 run, which is
-       not built yet and runs from the first routed database
+     - ``make own-b1-reserve`` checks these paths and fails at 19:14, with
+       113.3 ps in lane 0 and 119.5 ps in lane 3 (runs/own-checks.rst),
+       because the flow's repair holds the reserve on the read-address flops
+       only. The repair does not hold the fill-high flags yet, and no script
+       of the B1 changes exists to try on a routed database.

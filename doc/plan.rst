@@ -21,27 +21,30 @@ B1 is a metal-only respin that builds two small functions from those spares.
    * - level
      - module
      - instances
-     - cells
+     - cells at synthesis
      - macros
      - routing layers
    * - top
      - ``margay_rxa``
      - 1
-     - about 19,000
+     - 36,494
      - 16 ``fakeregfile_64x64`` (flit buffer)
-     - M1 to M7 for signals, M8 and M9 for power
+     - signals on M1 to M7, supply grid on M1, M2 and M5 to M9
    * - quad partition
      - ``rxa_quad``
      - ``u_quad0`` to ``u_quad3``
-     - about 22,000 each
+     - 16,882 each
      - 4 ``fakeregfile_64x64`` (lane FIFOs)
-     - M1 to M6
+     - signals on M1 to M6, supply grid on M1, M2, M5 and M6
 
-Cell and flop counts in this plan are estimates until the first synthesis
-reports them by unit. A figure that rests on the timing or power model of the
-macro is an estimate as well, because that model has a typical corner only.
-No run has been made yet. The last section lists each figure with the run
-that will measure it.
+The cell counts come from the synthesis of the top at 16:19 and from the
+synthesis of the quad at ``HUNT_OFFSETS`` 64 on the RTL of 16:55
+(runs/synthesis-first.rst). Every time in this plan is of 2026-12-20 and names
+a flow run, listed in the run table of runs/ or in the record cited with it.
+A figure without a run is derived here and is called an estimate, and so is
+every figure that rests on the timing or power model of the register file,
+because that model has a typical corner only. The last section lists the
+measured figures against their targets.
 
 The clocks are ``core_clk`` (1.000 ns) and the four quad receive clocks
 ``rxclk_q0`` to ``rxclk_q3`` (1.000 ns nominal, asynchronous). Inside a quad
@@ -82,14 +85,44 @@ other offset and the latency does not depend on the offset.
 
 The hunter runs beside the data path on the raw window. Each cycle it compares
 the window with the alignment marker and with its complement at
-``HUNT_OFFSETS`` bit offsets (N = 16 in this design, a power of two from 8 to
-64). The marker is a constant, so each comparison is a 64-input AND of true or
-inverted window bits, and a lane holds 2N of them (32). Their results are
-registered, and the lock logic uses them in the next cycle. The hunter stays
-on one group of N offsets for ``marker_interval`` words and then moves to the
-next group, which covers all 64 offsets within 64/N = 4 marker intervals. N is
-the main area driver of the quad. The comparators grow in proportion to N, and
-the worst search time falls as 64/N.
+``HUNT_OFFSETS`` bit offsets (N). The marker is a constant, so each comparison
+is a 64-input AND of true or inverted window bits, and a lane holds 2N of
+them. Their results are registered, and the lock logic uses them in the next
+cycle. With N below 64 the hunter stays on one group of N offsets for
+``marker_interval`` words and then moves to the next group, which covers all
+64 offsets within 64/N marker intervals.
+
+N sets the area of the quad, and the design uses N = 64. Every offset is then
+compared in every cycle (128 comparators a lane), and the first marker at any
+offset starts qualification. The value was chosen because it brings the quad
+nearest its budget of about 22,000 cells. With the final synthesis settings on
+the RTL of 16:55 the quad took the counts below (runs/synthesis-first.rst), so
+no value reaches the budget and 64 comes closest. The larger N also raises the
+receive flops to 2,460, which sets the number of scan chains (see Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HUNT_OFFSETS``
+     - cells
+     - area (um2, macros included)
+     - flops
+   * - 8
+     - 12,976
+     - 2,491.6
+     - 2,576
+   * - 16
+     - 13,397
+     - 2,533.4
+     - 2,632
+   * - 32
+     - 14,507
+     - 2,634.4
+     - 2,752
+   * - 64
+     - 16,882
+     - 2,873.0
+     - 3,004
 
 A match opens a candidate at its offset and polarity. The lane locks after
 ``lock_count`` markers in a row at the candidate, with at most
@@ -105,8 +138,8 @@ offsets in both polarities per cycle rather than one offset per marker, and a
 complement match sets the polarity of the lane.
 
 Once locked, the lane checks its marker at the locked offset with the
-classifier's EIEOS match, and the hunter keeps stepping through the groups to
-find a competing alignment. A lane without lock writes nothing.
+classifier's EIEOS match, and the hunter keeps comparing every offset to find
+a competing alignment. A lane without lock writes nothing.
 
 The lane takes ``lock_count``, ``marker_interval`` and its polarity override
 from a bundle that is loaded once, in the cycle the receive domain leaves
@@ -158,9 +191,12 @@ multiplexers of ``rx_clk`` flops. This is safe because an entry is read only
 after the write pointer that covers it has crossed, which is at least two core
 edges after it was written.
 
-The wclk of each FIFO macro is gated by its write enable and its rclk by its
-read enable, each through ``rxa_clock_gate`` with ``scan_en`` as the test
-enable. The read data of the macro holds while its clock is gated.
+The wclk of each FIFO macro is gated by its write enable and its rclk by the
+quad's read command, each through ``rxa_clock_gate`` with ``scan_en`` as the
+test enable. The read clock follows the command alone, because the check of
+the words present comes too late for the gate. A read that then underflows
+only reloads the macro output, which ``q2t_valid`` marks invalid. The read data
+of the macro holds while its clock is gated.
 
 Ordered-set words are removed on the read side for the whole link, so the
 write side writes all aligned words of a locked lane, SKP words included.
@@ -190,9 +226,12 @@ three states.
      - to discard on ``t2q_flush``
 
 A lane enters discard after reset, after a soft reset of its quad and on
-``t2q_flush``. Discarding two words per cycle drains a lane that held a
-backlog when it was flushed, so it parks with a small fill and the park
-timeout does not fire again.
+``t2q_flush``. After a flush the lane first discards the word at its head,
+even when that word is a boundary, and then parks at the next boundary. A
+lane parked on a full FIFO would otherwise stay on the same word and time out
+again. Discarding two words per cycle drains a lane that held a backlog when
+it was flushed, so it parks with a small fill and the park timeout does not
+fire again.
 
 In stream, each cycle with ``t2q_read`` set takes one step. The quad reads the
 tags of the head word and of the word after it in all four lanes and forms a
@@ -208,6 +247,9 @@ nothing.
 - A voted ordered-set word is consumed as a cycle without data when
   ``t2q_skip_en`` is clear (``q2t_skip`` set, ``q2t_valid`` clear).
 
+While ``t2q_skip_en`` is set, a lane must hold two words for a read, because
+the word behind the head may be taken in the same cycle.
+
 Each lane sets ``q2t_fill_low`` when it holds 3 words or fewer and
 ``q2t_fill_high`` when it holds more than 32. The low mark is derived under
 Deskew and read control. The high mark lies above the largest normal fill,
@@ -219,14 +261,21 @@ empty (underflow), or when its own tags disagreed with the quad vote at two
 voted boundaries in a row. A read that finds any lane empty makes the whole
 quad word invalid for that cycle, so no partial word reaches the top.
 
-Byte gather
-~~~~~~~~~~~
+Byte gather and word flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four words read in one cycle are interleaved into ``q2t_data`` so that
 byte 4i+k is lane k's byte i, or lane 3-k's when ``t2q_reverse`` is set. The
-result is registered at the partition edge together with ``q2t_valid``,
-``q2t_skip`` and ``q2t_boundary``. The 32-bit groups of this word (bytes 4i to
-4i+3, chunk i) are the units that the top's crossbar moves.
+32-bit groups of this word (bytes 4i to 4i+3, chunk i) are the units that the
+top's crossbar moves. The gathered word is loaded into the edge register in
+every cycle, because the macro outputs hold between reads and ``q2t_valid``
+tells which words count.
+
+``q2t_valid``, ``q2t_skip`` and ``q2t_boundary`` are registered straight from
+the read decision, in the cycle in which the macros are read. They therefore
+lead the word that they describe by one cycle, as the interface specification
+states (Partition ports). The top uses that cycle to make its decisions on the
+word before the word arrives.
 
 Top
 ---
@@ -235,11 +284,11 @@ Crossbar
 ~~~~~~~~
 
 The crossbar places the four quad words into a 1024-bit row image in
-buffer-macro order and loads it into the crossbar register at the strip's
-centre. The placement depends on the bifurcation (x16, x8 + x8, x8 + x4 + x4,
-x4 + x4 + x8 or four x4) and on the reversal of each link (``LINK_CFG``). A
-row holds 32 chunks. Row chunk c of a link comes from
-the quad and chunk below, with h counted from the link's first quad.
+buffer-macro order and loads it into the crossbar register. The placement
+depends on the bifurcation (x16, x8 + x8, x8 + x4 + x4, x4 + x4 + x8 or four
+x4) and on the reversal of each link (``LINK_CFG``). A row holds 32 chunks.
+Row chunk c of a link comes from the quad and chunk below, with h counted from
+the link's first quad.
 
 .. list-table::
    :header-rows: 1
@@ -263,50 +312,61 @@ the quad and chunk below, with h counted from the link's first quad.
 
 With reversal, quad h of a link of Q quads is replaced by quad Q-1-h, and that
 quad gathers its lanes reversed. At x16 with reversal, quad 3 therefore feeds
-the first bytes of every row.
+the first bytes of every row. An x4 link is reversed inside its quad, so only
+links 0 and 2 reverse in the crossbar.
 
-Buffer macro m (0 to 15) holds row bytes 8m to 8m+7. The macros with m mod 4
-equal to 0 or 1 stand in the west half of the buffer and those with m mod 4
-equal to 2 or 3 in the east half, so row byte n lies in the west half when
-n div 16 is even. Each lane word then has half of its bytes in each half at
-every width (its even bytes at x16, bytes 0, 1, 4 and 5 at x8, bytes 0 to 3 at
-x4). Each quad therefore sends 128 bits across the centre per cycle in any
-bifurcation and lane order, which is 256 wires each way. A 3:1 selection by
-width, ahead of the centre, chooses the bytes of each quad that use the
-crossing wires.
+Each 32-bit chunk of the crossbar register picks one of five sources (x4, x8,
+x8 reversed, x16 and x16 reversed) with a one-hot select per 32-byte region.
+The selects come from a register decoded from ``LINK_CFG``, so no decoding
+stands in front of the crossbar. The
+crossbar places the words of one cycle. The staging puts the words of x8 and
+x4 links at their row positions.
 
-The longest paths run from an outer quad to the far end of the buffer (about
-430 um) and are given a full cycle from the quad-edge register to the
-crossbar register.
+Buffer macro j holds row bytes 8j to 8j+7. The even macros stand in the west
+half of the buffer and the odd ones in the east half, each half in index
+order from west to east. At x16 macro j takes byte j div 2 of every lane of
+quads 0 and 1 when j is even and of quads 2 and 3 when j is odd, so an x16
+link without reversal sends nothing across the strip's centre. Reversal and
+the narrower widths do cross, and the count is derived under Floorplan.
+
+The longest crossbar paths run from an outer quad to the far end of the
+buffer, up to about 450 um (an estimate from the floorplan), and are given a
+full cycle from the quad-edge register to the crossbar register.
 
 Deskew and read control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The link control has one state machine per link. The active links and their
-quads follow from ``LINK_CFG``, and a link's ID is the index of its first
-quad.
+quads follow from the registered link shape, and a link's ID is the index of
+its first quad. Each quad's four lane flags are reduced before the link
+combines its quads. The freshness of the flags, the hold-off after a hold and
+the mask of live quads come from registers, which shortens each decision
+across the strip.
 
 A link that is down sends ``t2q_flush`` to its quads for one cycle and waits.
 When every lane of the link is parked and locked and none of its quads is in
 reset, it sends ``t2q_release`` and goes to stream, and ``st_flit_lock`` rises.
 If a parked lane reports ``q2t_fill_high`` first (the park timeout), the link
-is flushed again. With the 16 words of skew that the interface specification
+is flushed again. A lane times out only if it parked at 32 words or fewer and
+then filled past the mark while it waited. A lane that parks above the mark
+still holds the backlog of an earlier flush and would otherwise time out at
+every park. With the 16 words of skew that the interface specification
 allows, the earliest lane holds about 20 words when the last one parks, well
 below the timeout.
 
-The release leaves the link control in one register and passes one ``t2q_``
-register in the top and one in each quad. All quads see the same number of
-stages, so all lanes of the link start reading on the same ``core_clk`` edge.
-The loop from a lane's parked flag to its first read is 3 cycles
-(``q2t_parked``, the release register, ``t2q_release``).
+The release decision is registered as ``t2q_release`` in the top and
+registered once more in each quad. All quads see the same number of stages,
+so all lanes of the link start reading on the same ``core_clk`` edge. The loop
+from a lane's parked flag to its first read is 3 cycles (``q2t_parked``,
+``t2q_release`` in the top, the release register in the quad).
 
 In stream, the read command (``t2q_read``) is high unless the link control
 holds. It holds for one cycle when a lane of the link reports
-``q2t_fill_low`` and no earlier hold is in flight. A hold is in flight for the
-3 cycles until fill flags computed after it arrive (the ``t2q_read`` register,
-the read it suppresses, the ``q2t_fill_low`` register). Flags that arrive
-meanwhile were computed before the hold acted. Counting them again would
-stretch one hold to 4 cycles and leave the FIFOs above their release backlog.
+``q2t_fill_low`` and no earlier hold or release is in flight. A hold or a
+release reaches the fill flags three cycles later (the quad's command
+register, the read pointer, the flag register), and the flags of those cycles
+were computed before it acted. Counting them again would stretch one hold to
+4 cycles and leave the FIFOs above their release backlog.
 
 The low-water mark of 3 words follows from the same loop. From the cycle a
 flag is computed until the hold takes effect, the lane is read 3 more times.
@@ -337,11 +397,27 @@ x4). A voted boundary must fall on count 0, and all quads of the link must
 report the same ``q2t_valid``, ``q2t_skip`` and ``q2t_boundary`` in each
 cycle. A failure of either check is a loss of flit lock.
 
+The link control registers the word controls of each link (a valid bit and
+the word's index within the flit) at the edge at which the quad word arrives
+at the top. The flit path makes its staging, write-port and slot decisions
+while the word passes to the crossbar register, and registers them beside the
+data at the edge at which the crossbar register loads. The cycle after that
+only moves words.
+
 The link is flushed for any of the causes in the Flush section of the
 interface specification. A flush sends ``t2q_flush`` to the link's quads,
 clears the link's staging and row count, frees the slot of its unfinished
 flit, pulses ``st_flush``, counts in ``LINK_COUNT``\ k and puts the link down.
-Flits that were complete and queued still leave.
+Flits that were complete and queued still leave. A changed ``LINK_CFG`` and
+a newly set soft reset reach the link control as registered pulses from the
+configuration registers. While a link is not up, a parked lane above 32 words
+flushes the link without a count, to keep stale words out of the FIFOs.
+
+Two settling times after a flush need care. The parked flags are ignored for
+3 cycles, because the quads clear them two cycles after the command. The lane
+errors of a link that is not streaming are ignored for 24 cycles, because an
+overflow report crosses a handshake from the receive clock and can trail the
+flush by about 20 cycles.
 
 Row staging
 ~~~~~~~~~~~
@@ -418,41 +494,53 @@ the same edge.
      - 1,024 + 2 x 256
      - 1,536
 
-The staging holds 4,864 flops. Each of them feeds one fixed macro bit, so no
-selection wider than 2:1 stands in front of the write port. Links 1 to 3 have
-a full row register. Links 2 and 3 add a half row at the positions of row
-words 0 and 1 at x4 (word 0 at x8) for the chunks that arrive while a row
-waits, and move them into the row register on the edge the waiting row is
-written. Link 0 never waits, so it holds the positions of the first three x4
-words only.
+The staging holds 4,864 data flops. Links 1 to 3 have a full row register.
+Links 2 and 3 add a half row at the positions of row words 0 and 1 at x4 (word
+0 at x8) for the chunks that arrive while a row waits, and move them into the
+row register on the edge the waiting row is written. Link 0 never waits, so it
+holds the positions of the first three x4 words only, and its last quarter is
+always written from the crossbar register. The four stages took 4,874 flops at
+the synthesis of 16:19 (runs/synthesis-first.rst).
+
+The write data of each macro's 64 bits is a one-hot AND-OR of eight inputs
+(the four quarters of the crossbar register at the macro's offset and the
+staged quarter of each link), seven where link 0 has no staged quarter. The
+picks are registered beside each macro in the decision cycle, so the write
+cycle has only the AND-OR in front of the macro.
 
 Flit buffer
 ~~~~~~~~~~~
 
 The 16 macros form one 1,024-bit row per address, and a flit takes two
 addresses, so the buffer holds 32 flits in slots 0 to 31 (rows 2s and 2s+1).
-Each port moves one whole row per cycle. Each macro has a clock gate on wclk
-and one on rclk, enabled by the row write and the row read.
+Each port moves one whole row per cycle. Each macro has its own pair of clock
+gates, on wclk and on rclk, enabled by the row write and the row read and
+placed beside it.
 
-A slot is reserved for a flit from a free list in the cycle its first chunk
-reaches the crossbar register. If no slot is free, the whole flit is
-discarded. None of its rows is written, ``st_drop`` pulses, the link's drop
-count and ``EVENTS`` bit 4+k are set, and the link keeps flit lock and takes
-its next flit normally. The buffer never holds back the lanes.
+A flit is admitted at its first word against a count of slots not yet
+promised, and it takes the lowest free slot when its row 0 is written. If no
+slot is left at admission, the whole flit is discarded. None of its rows is
+written, ``st_drop`` pulses, the link's drop count and ``EVENTS`` bit 4+k are
+set, and the link keeps flit lock and takes its next flit normally. The buffer
+never holds back the lanes.
 
 A flit is queued for output only when its last bytes have arrived, that is
-when its row 1 completes. Flits are queued in order of completion and by link
-ID within a cycle. The slot is freed when row 1 is read or the flit leaves
-through the bypass, and a flush frees the slot of the link's unfinished flit.
+when its row 1 completes. Up to four flits finish in one cycle and enter the
+queue in link order, so flits leave in order of completion and by link ID
+within a cycle. The slot is freed one cycle after the flit's second beat is
+taken, and a flush frees the slot of the link's unfinished flit.
 
 Reassembly
 ~~~~~~~~~~
 
 Output byte i of beat k is flit byte S[128k+i] in codeword order (interface
 specification, Flit output). Beat 0 takes 85 bytes from row 0 and 43 from row
-1, so both rows are needed for each beat. Two row registers, R0 and R1 (2,048
-flops), stand in front of the output register. The read data of the macros is
-valid in the cycle after the read.
+1, and beat 1 takes 43 from row 0 and 85 from row 1, so both rows are needed
+for each beat. Two registers stand in front of the output register. R0 holds
+row 0 of a flit. R1 takes the whole of beat 1 (128 bytes) from R0 and row 1 on
+the same edge as beat 0 enters the output register, so R0 is free for the next
+flit at once. R0 and R1 hold 2,048 flops. The read data of the macros is valid
+in the cycle after the read.
 
 .. list-table::
    :header-rows: 1
@@ -472,29 +560,30 @@ valid in the cycle after the read.
    * - c+2
      - row 0 of F+1
      - row 1 of F
-     - beat 0 (R0 and read data), R1
+     - beat 0 (R0 and read data), R1 (beat 1 of F)
    * - c+3
      - row 1 of F+1
      - row 0 of F+1
-     - beat 1 (R0 and R1), R0
+     - beat 1 (R1), R0
 
 One row is read per beat, which sustains 128 bytes per cycle.
 
-When no complete flit waits in the buffer and ``flit_ready`` is high, a
-completing flit bypasses the read pipeline. At x16, row 0 goes from the
-crossbar register into R0 in the cycle it arrives, and beat 0 is formed from
-R0 and row 1 in the next cycle. At x8 and x4, row 0 was written to the buffer
-and is read in the cycle before row 1 completes, since the top sees the
-link's last word in the quad-edge registers one cycle ahead. Its read data
-then meets row 1 (staging and crossbar register) in the completion cycle. In
-both cases beat 0 enters the output register at the end of the cycle in which
-row 1 completes. Row 1 is written in its turn as well, so the write schedule
-does not depend on the output.
+When no complete flit waits in the queue, R0 follows the buffer's write data,
+so row 0 of a flit enters R0 on the edge it is written, at any width. In the
+cycle in which row 1 is written, beat 0 is formed from R0 and the write data
+and enters the output register, and R1 takes beat 1 on the same edge. Row 1 is
+written to the buffer as well, so the write schedule does not depend on the
+output.
 
 The codeword order S is the same for all links and widths, so the bytes are
 placed by fixed wiring. ``flit_link``, ``flit_beat``, ``flit_cw_start`` and
-``flit_cw_end`` are registered with each beat. The output register holds its
-beat while ``flit_ready`` is low, and the read pipeline stops with it.
+``flit_cw_end`` are registered with each beat.
+
+``flit_ready`` arrives 400 ps into the cycle, so it only holds the output
+register and, through registered copies, pops the queue and frees the slot.
+Reads are planned as if ``flit_ready`` were high. The queue pops one cycle
+after the output takes a first beat and shows the entries behind the pending
+pop until then. A row read too early in a stalled cycle is read again.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -522,7 +611,7 @@ Latency counts from the ``core_clk`` edge at which a flit's byte 0 is at its
 lane pin to the edge at which ``flit_valid`` carries beat 0, with
 ``flit_ready`` high, the buffer empty and no lane skew (interface
 specification, Throughput and latency). The table gives each stage and the
-edge at which it ends.
+edge at which it ends, with the synchronizer at its worst phase.
 
 .. list-table::
    :header-rows: 1
@@ -548,19 +637,19 @@ edge at which it ends.
    * - ``q2t_parked`` register
      - 1
      - 8
-   * - release register in the top
+   * - ``t2q_release`` register in the top
      - 1
      - 9
-   * - ``t2q_release`` register in the quad
+   * - release register in the quad
      - 1
      - 10
-   * - SRAM read at the read pointer
+   * - SRAM read at the read pointer (word flags registered)
      - 1
      - 11
-   * - gather and quad-edge register
+   * - gather and quad-edge register (word controls registered in the top)
      - 1
      - 12
-   * - crossbar register at the strip's centre
+   * - crossbar register (decisions registered)
      - 1
      - 13
    * - rest of the flit (x16 1, x8 3, x4 7)
@@ -573,25 +662,32 @@ edge at which it ends.
 The release loop (edges 8 to 10) counts for each flit, because after the
 release each lane keeps the backlog that built up during the loop. The bound
 of 22 leaves 7, 5 and 1 cycles at x16, x8 and x4. A stage added anywhere must
-be paid for elsewhere.
+be paid for elsewhere. The bench run ``test=latency`` measures at bit offsets
+from 1 to 63 after 50 SKP ordered sets, at 0, +300 and -300 ppm, and finds 15,
+17 and 21 cycles at x16, x8 and x4, which is the schedule above. The worst of
+21 cycles is recorded with the RTL of the flow run of 18:28
+(runs/timing-rtl.rst).
 
 At -300 ppm a hold inserts one cycle without data about every 3,333 cycles.
 The one-held-cycle accounting keeps it to a single cycle and the mark of 3
 keeps the backlog at its release value. A flit whose words straddle a hold
 therefore takes one cycle more, which gives 16, 18 and 22 cycles. The x4
-figure uses its last cycle of margin.
+figure uses its last cycle of margin. These three figures are derived. A
+latency phase of the bench measures 40 flits, a few hundred cycles, so it
+rarely meets a hold.
 
 If the boundary word of a link took only 2 cycles through its synchronizer,
 the backlog starts one word lower and the first hold raises it to the value
 in the table, so no flit exceeds it. Ordered-set words lie between flits and
 do not stretch a flit.
 
-At +300 ppm the backlog rises toward the skip threshold between ordered sets
-(see Deskew and read control). Each word of backlog above the release value
-adds one cycle, up to about 29 cycles once a lane holds 33 words. That
-elastic fill is not part of the pipeline above. Note that it can exceed the
-bound of 22 at +300 ppm in a long run, because words are removed only above
-the threshold.
+At +300 ppm the fill rises by one word about every 3,333 cycles until a lane
+holds more than 32 words and ordered-set words are removed early (see Deskew
+and read control). Each word above the release backlog adds one cycle of
+latency, up to 30 cycles above the low-water mark of 3 words. That elastic
+fill is buffer occupancy, and the interface specification excludes it from
+the bound of 22 cycles, as it does the skew wait. After 50 SKP ordered sets at
++300 ppm it is at most 2 words.
 
 Resets
 ------
@@ -659,16 +755,29 @@ while it is in reset, and the pointer has been at 0 for at least two
 ``rx_clk`` edges before the release reaches ``core_clk``, so the first value
 it takes is 0.
 
-In ``shift`` and capture, ``scan_mode`` selects the ``rst_n`` pin in place of
-each synchronizer output (``rxa_reset_sync``).
+In ``shift`` and capture, ``scan_mode`` passes the ``rst_n`` pin to every
+functional reset in place of the synchronizer outputs (``rxa_reset_sync``).
+The bypass is written as an OR of the synchronizer output with ``scan_mode``
+and ``rst_n``. Written as a multiplexer, it was mapped glitch-free with a
+consensus term that gave ``rst_n`` a functional path to the flops, which case
+analysis on ``scan_mode`` cannot remove. The two forms agree, because the
+synchronizer output is low whenever ``rst_n`` is low.
+
+The quad's timing view carries no arcs on ``rst_n``, because in functional
+mode the pin only clears the reset synchronizers. The top bounds its own path
+from ``rst_n`` to the quads' pins at 700 ps instead, since inside the quad the
+reset takes up to about 260 ps to the receive synchronizer at the slow corner
+(placements of runs/timing-rtl.rst). The quads' ``rst_n`` pins hang on a
+buffer of their own, so the long branch across the strip does not load the
+top's synchronizer and the port gates beside the pin.
 
 Clock-domain crossings
 ----------------------
 
 All crossings are inside the quads, between ``rx_clk`` and ``core_clk``. The
 top and the quad ports are on ``core_clk`` only. The paths of the Gray
-pointers, of the synchronized bits and of the asynchronous inputs are held to
-1.0 ns, which is the specification's limit for them.
+pointers, of the synchronized bits, of the held words and of the asynchronous
+inputs are held to 1.0 ns, which is the specification's limit for them.
 
 .. list-table::
    :header-rows: 1
@@ -714,9 +823,9 @@ pointers, of the synchronized bits and of the asynchronous inputs are held to
      - pins to all domains
      - static in ``func``
 
-The bundle changes only while its receive domain is in reset. A testbench
-assertion checks that it is stable from one ``rx_clk`` edge before the release
-of the receive reset until the next reset.
+The bundle changes only while its receive domain is in reset. An assertion in
+the settings module checks that the receive copy equals its core source
+whenever the receive domain runs.
 
 Scan
 ----
@@ -728,33 +837,48 @@ reset synchronizers are the only non-scan flops, and ``scan_mode`` bypasses
 them. The test enable of the clock gates is ``scan_en``, so the gates are
 open during shift. The spare flops are clocked and in the chains.
 
+Each quad has 16 chains, twelve on ``rx_clk`` and four on ``core_clk``. The
+2,460 receive flops at ``HUNT_OFFSETS`` 64 would need chains of 274 flops in
+nine chains, so the receive side takes twelve of about 205, which leaves
+about a fifth of each chain for spare flops and later repair. The top has 44
+chains on ``core_clk``. Its 108 scan ports carry chains 0 to 43 of the top and
+chains 44 + 16q to 59 + 16q of quad q, in the order that the interface
+specification gives. The flow stitches the chains by placement, and each
+chain ends near the scan ports at the west end, because its last flop drives
+the scan output in functional mode too.
+
 .. list-table::
    :header-rows: 1
 
    * - level and clock
-     - flops (estimate, spares included)
      - chains
-     - flops per chain
+     - scan flops at placement (17:52)
+     - longest chain at 17:52
+     - chain lengths, final quad of 19:14
    * - quad, ``rx_clk``
-     - about 1,860 (about 440 per lane, 88 spare)
-     - 9
-     - about 207
+     - 0 to 11
+     - 2,460
+     - 205
+     - 205 to 208
    * - quad, ``core_clk``
-     - about 620 (``q2t_data`` 256, 88 spare)
-     - 3
-     - about 207
+     - 12 to 15
+     - 540
+     - 135
+     - 132 to 142
    * - top, ``core_clk``
-     - about 10,330 (156 spare)
-     - 44
-     - about 235
+     - 0 to 43
+     - 9,587
+     - 218
+     -
 
-The top's flops are the crossbar register (1,024), the staging (4,864), R0
-and R1 (2,048), the output register (1,034) and about 1,200 in the link
-control, the buffer control and the configuration. The chains are sized with
-about 6% headroom at the top and 17% in the quads. The top has 44 scan ports
-each way and each quad 12 (chains 0 to 8 on ``rx_clk``, 9 to 11 on
-``core_clk``), 92 at the top's pins in the order that the interface
-specification gives.
+The counts at 17:52 are those of runs/placement.rst, before the spares, and
+the final quad lengths, spares included, are those of ``make own-scan-shift``
+(runs/own-checks.rst). The top's flops are the crossbar register (1,024), the
+staging (4,864), R0 and R1 (2,048), the output register (1,034) and the
+control. The RTL of 18:28 completed R1 and registered the decisions of the
+write cycle, which brings the top to about 10,200 flops (an estimate from the
+RTL, before synthesis). With the spare flops the top's chains then hold about
+235 flops each.
 
 Floorplan
 ---------
@@ -762,10 +886,10 @@ Floorplan
 Outline and partitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is 650 x 130 um (5.0:1), with its long edges against the PHY row
-and the link layer. The four quads stand in lane order along the south edge,
-2 um above it, so each lane pin of the top is a 2 um stub to its quad's pin.
-The strip above them is 68 um high.
+The outline is 588.8 x 125 um (4.7:1), with its long edges against the PHY row
+and the link layer. The four quads stand in lane order on the south edge of
+the core, 1.08 um above the die edge, so each lane pin of the top sits
+straight under its quad's pin. The strip above them is 70 um high.
 
 .. list-table::
    :header-rows: 1
@@ -775,47 +899,97 @@ The strip above them is 68 um high.
      - y (um)
      - notes
    * - ``u_quad0`` to ``u_quad3``
-     - 10, 170, 330, 490, each 150 wide
-     - 2 to 62
-     - 10 um channels between them and at both ends
-   * - south band of the strip
-     - 0 to 650
-     - 62 to 82
-     - crossbar register, staging, link control
+     - 21.08, 160.16, 299.24, 438.32, each 129.36 wide
+     - 1.08 to 51.84
+     - 9.72 um channels between them and 20 um of core at both ends
+   * - strip
+     - 1.08 to 587.72
+     - 53.84 to 123.92
+     - above the quads' 2 um halo
    * - flit buffer
-     - 213 to 437
-     - 82 to 110
-     - 16 macros in 8 back-to-back pairs
-   * - north band of the strip
-     - 0 to 650
-     - 110 to 130
-     - R0, R1, reassembly, output register
-   * - configuration, status and scan
-     - 0 to 100
-     - 62 to 130
-     - west end of the strip
+     - 107.52 to 481.28
+     - 74.88 to 102.88
+     - 16 macros in 8 back-to-back pairs, centred in the strip
+   * - configuration region
+     - 1.08 to 61.08
+     - 53.84 to 123.92
+     - configuration registers and the core reset synchronizer
 
-A quad is 150 x 60 um at 52% utilization. Its cells take about 3,740 um2
-(22,000 at 0.17 um2 on average) and its four macros 936 um2 (8.36 x 28 um
-each), which is 4,676 of 9,000 um2. The utilization is fixed at RTL freeze.
-The channels between and beside the quads are placement blockages of the
-top.
+The width is four quads, three channels, the two ends and the core margins
+(4 x 129.36 + 3 x 9.72 + 2 x 20 + 2 x 1.08 = 588.8 um). The channel and end
+widths come from global routes of the top (runs/top-strip.rst). With the
+quads at 122.16 um, a die of 526.8 um with 8 um channels overflowed by 3,196
+tracks, and one of 560.8 um with 10 um channels and 20 um at each end by 643.
+The channels are too narrow for rows once the 2 um halos are cut out, so they
+carry wires only. The height is the quad, its halo, the strip and the margins
+(1.08 + 50.76 + 2 + 70.08 + 1.08 = 125 um). The strip's height is derived
+under Wires across the strip's centre.
 
-Inside a quad, each lane owns a column 37.5 um wide. Its FIFO macro stands
-upright in the column with its pins toward the lane's logic, flipped (MX) so
-that the read-data end of its pin edge faces north. The receive logic sits
-south, near the lane pins, and the read logic, the byte gather and the
-``q2t_`` registers sit north.
+The configuration region holds the configuration unit and the core reset
+synchronizer beside their pins, because the synchronizer's clear gates the
+handshakes as ``rst_n`` falls. The rest of the strip is left to the
+timing-driven placer, and ``runs/margay_rxa-place.png`` shows its density.
+The top's placement has 53% utilization with the quads counted (17:52,
+runs/placement.rst).
 
-In the strip, the 16 buffer macros stand upright at its centre in 8 pairs
-placed back to back, with 10 um pin channels between the pairs and at both ends
-(8 x 16.72 + 9 x 10 = 224 um). The west macro of a pair is flipped MX and the
-east one R180, so both have their read-data end north. The pairs are macros 4j
-and 4j+1 in the west half and 4j+2 and 4j+3 in the east half, with j rising
-from west to east in each half. The cells of the top take about 4,400 um2
-(10,200 flops at 0.36 um2 and the rest at about 0.08 um2). Over the 224 um of
-the buffer the south band carries about 56% of its area in cells and the north
-band about 32%, and both spread beyond the buffer where needed.
+Quad
+~~~~
+
+A quad is 129.36 x 50.76 um at 52% utilization, with a 1.08 um core margin
+around a core of 127.2 x 48.6 um (180 rows). The outline is sized from the
+synthesis at ``HUNT_OFFSETS`` 64 and the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells at synthesis (16,882 cells, 3,004 flops)
+     - 1,956
+   * - scan flops in place of plain flops (0.073 um2 each)
+     - 219
+   * - taps and end caps
+     - 54
+   * - tie cells and repair buffers (first placement)
+     - 66
+   * - four FIFO macros (8.36 x 28 um)
+     - 917
+   * - total
+     - 3,212
+   * - core at 52%
+     - 6,177
+
+The placement of 17:52 reached 52.3% (runs/placement.rst), and the clock tree
+and repairs raise it to 55% in the final quad of 18:50 (runs/quad-route.rst).
+
+Each lane owns a column 31.8 um wide. Its FIFO macro stands upright at the
+east side of the column, 8 um below the core's north edge, flipped (MX) so
+that its pins face west toward the lane's logic and the read-data end of its
+pin edge faces north. The column keeps about 19 um of rows beside the macro
+and 12.6 um below it. The receive logic sits south, near the lane pins, and
+the read logic, the byte gather and the ``q2t_`` registers sit north.
+``runs/rxa_quad-place.png`` shows the placed quad.
+
+Buffer arrangement
+~~~~~~~~~~~~~~~~~~
+
+The 16 buffer macros stand upright in 8 pairs placed back to back, with 30 um
+pin channels between the pairs and at both ends, and 60 um between the two
+halves. The west macro of a pair is flipped MX and the east one R180, so the
+pins of each face its channel and both have their read-data end north. From
+west to east the pairs hold macros (0, 2), (4, 6), (8, 10) and (12, 14) in
+the west half and (1, 3), (5, 7), (9, 11) and (13, 15) in the east half.
+The buffer is centred vertically in the strip, which leaves 21 um of rows
+above and below it.
+
+The arrangement came from global routes of the top (runs/top-strip.rst). With
+the macros in index order every pair needed words from both ends of the strip,
+and the route of 16:25 overflowed by 23,002 tracks. Splitting the even and odd
+macros, with each quad word leaving its quad in bit order, cut this to 4,248
+at 16:28, and spreading the pairs with 30 um channels cut it to 2,055 at
+16:31. The rest stood in one column at the first east pair, where
+the wires between the halves cross the buffer band on M6 alone, and the 60 um
+middle channel cut it to 453 tracks (17:31).
 
 Pins
 ~~~~
@@ -826,124 +1000,190 @@ Pins
    * - level and edge
      - pins
      - placement
-   * - top, south
+   * - top, south (M5)
      - ``rx_l00_*`` to ``rx_l15_*``, ``rxclk_q0`` to ``rxclk_q3``
-     - PHY lane order with lane 00 at the west end, the 65 pins of a lane
-       across its column (0.58 um pitch on M5), each receive clock in the
-       middle of its quad's lanes
-   * - top, north
+     - each lane pin straight under its quad's pin, each receive clock under
+       its quad's ``rx_clk`` pin
+   * - top, north (M5)
      - ``flit_*``, ``st_*``
-     - ``flit_*`` over the middle 450 um on M7 in the order given below,
-       ``st_*`` west of them
-   * - top, west
+     - ``flit_data`` at a 0.24 um pitch over 246 um at the middle, in
+       the order below, with ``flit_ready``, ``flit_valid``, ``flit_link``,
+       ``flit_beat`` and ``flit_cw_*`` in 5 um at its centre. The status of
+       lanes 0 to 7 and links 0 and 1 stands west of the stream, that of
+       lanes 8 to 15 and links 2 and 3 east of it.
+   * - top, west (M4)
      - ``cfg_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in``, ``scan_out``
-     - about 260 pins on M4 and M6 beside the strip
-   * - quad, south
+     - the quads' chains beside the quads, the rest beside the strip
+   * - quad, south (M5)
      - lane pins, ``rx_clk``
-     - lane order, ``rx_clk`` in the middle
-   * - quad, north
-     - ``q2t_*``, ``t2q_*``, ``core_clk``, ``rst_n``, scan pins
-     - ``q2t_data`` grouped by lane column, the rest in the middle
+     - each lane's data and valid across its column in lane order,
+       ``rx_clk`` in the middle
+   * - quad, north (M5)
+     - ``q2t_*``, ``t2q_*``, ``core_clk``
+     - ``q2t_data`` bits 0 to 127 in the west half and 128 to 255 in the east
+       half in bit order, so that each 32-bit chunk leaves together, the
+       flags and commands between them, ``core_clk`` in the middle
+   * - quad, west (M4)
+     - ``rst_n``, ``scan_en``, ``scan_mode``, scan pins
+     - spread along the edge
+
+Output byte i of ``flit_data`` carries flit byte S[i] in beat 0 and S[128+i]
+in beat 1. Its pins stand at the mean position of the two macros that hold
+these sources, which shortens the codeword permutation above the buffer. The
+stream is kept within 246 um because ``flit_ready`` holds every output
+register in its cycle. Spread over the whole buffer (404 um), it missed by
+164 ps in the placements of runs/top-strip.rst.
 
 Wires across the strip's centre
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over the quads the top has only M7, which is vertical, so every east-west wire
-of the top runs in the strip. The wires that cross its centre decide its
-height.
+of the top runs in the strip. The wires that cross its centre set its height.
+The counts below are derived for the arrangement as built.
 
 .. list-table::
    :header-rows: 1
 
    * - wires
-     - bytes in macro order, pins in index order
-     - chosen map and pin order
+     - count
+     - derivation
    * - crossbar
      - 1,024
-     - 512
+     - 16 chunks of 32 bits each way, with the selection of each chunk beside
+       its macros
    * - reassembly
-     - 688
-     - 80
+     - 176
+     - 22 output bytes whose two sources lie in different halves
    * - configuration, status, scan, clock and reset
-     - 150
-     - 150
+     - about 170
+     - settings, commands and scan ports of quads 2 and 3, the top's chains
+       that serve the east half, the status of lanes 8 to 15 and the clock,
+       reset and scan enables (estimate)
    * - total
-     - 1,862
-     - 742
+     - about 1,370
+     -
 
-With the macros in index order along the buffer, the second lane word of an
-x8 row lies wholly in the east half, so a west link sends 512 bits east in one
-cycle and an east link 512 bits west, 1,024 crossbar wires in all. Placing
-each quad's bytes above the quad instead gives the same 1,024 at x16 with
-reversal. The placement above keeps the share of each quad at 128 bits.
+An x16 link without reversal uses none of the crossbar wires, an x16 link with
+reversal uses all of them, and a row of an x8 or x4 link uses half. With the
+``flit_data`` pins in index order the reassembly would need 130 sources
+(1,040 wires) across instead of 22.
 
-For the reassembly, output byte i and its sources S[i] and S[128+i] lie within
-three consecutive row bytes in all but two cases. The ``flit_data`` pins are
-therefore ordered along the north edge by the buffer position of their beat-0
-source. With that order, 10 of the 128 output bytes have one source in each
-half (those of row bytes 31 to 33, 46 to 48, 79 to 81, 94 to 96, and 0 with
-127), which is 80 wires, against 86 bytes (688 wires) for pins in index
-order. The last row counts the settings and scan
-ports of quads 2 and 3 (42 and 48), top scan chains that serve the east half
-and return (44), status of lanes 8 to 15 to the registers at the west end
-(12) and the clock, reset and scan enables (4).
+The strip is 70 um high. A cut through the middle channel meets M4 and M6 over
+the full height, and ASAP7's pitches of 48 and 64 nm give 20.8 and 15.6 tracks
+per um. M2 is left to the cells. That is 2,548 tracks, of which the crossings
+take 54%. A cut through a macro pair loses M4 over the 28 um macro and its
+halos and keeps 1,882 tracks. The first east pair sees nearly every crossing,
+because the wires to the east macros pass it and most wires from quads 2 and
+3 to the west macros start east of it, so the crossings take about 73% of
+its tracks. The global routes find their tightest area at that pair.
 
-A cut through the buffer meets M6 over the strip's full height H and M4 only
-beside the 28 um macros, which block M1 to M4. ASAP7's M4 pitch of 48 nm gives
-20.8 tracks per um and its M6 pitch of 64 nm gives 15.6. M2 is left to the
-cells. The tracks at the cut are therefore 15.6 H + 20.8 (H - 28).
-
-- At H = 40 um this is 875 tracks, which would barely carry the 742 wires of
-  the chosen placement and leave nothing for local wiring.
-- Crossings may take at most half of the tracks, since the same cut carries
-  the local nets of the staging and the reassembly, the power vias and the
-  pin access of the macros. That needs 36.5 H - 583 >= 2 x 742, or H >= 57 um.
-- At H = 68 um there are 1,896 tracks and the crossings take 39%. Macros in
-  index order with pins in index order would take 98%, so the placement and
-  the pin order are part of the floorplan.
-
-The crossing count is an estimate from this plan. The top's global route
-checks it with its congestion map before RTL freeze.
+These counts are estimates. The global route, which holds back a quarter of
+each layer's tracks for detailed routing, decides the height. Eight more
+microns of strip (133 um outline) removed only a fifth of the overflow in
+runs/top-strip.rst, so the outline stays at 125 um. The route of 17:52
+overflowed by 1,073 tracks (runs/top-groute.rst) and that of 18:28 by 135
+(runs/timing-rtl.rst). Detailed routing of the top has not run.
 
 Power grid and IR drop
 ----------------------
 
 The quads route signals on M1 to M6. Their grid has M1 and M2 rails under the
-cell rows and straps up to M6, and the M6 straps are the quads' supply pins.
-The top routes signals up to M7 and uses M8 and M9 for its grid only. Its M8
-straps run east-west above the quads' M6 straps and reach them through
-stacked vias. They also drop through stacked vias to the strip's rails and to
-the M4 supply stripes of the buffer macros. The M9 straps run north-south,
-and the bumps are modelled as feed points on them.
+cell rows, M5 straps (0.12 um wide at a 4.8 um pitch) and M6 straps (0.288 um
+at 5.4 um). The M6 straps are the quads' supply pins. The M4 supply bars of
+each FIFO macro join the M5 straps that cross it.
+
+The top routes signals on M1 to M7. Over the strip it repeats the rails and
+the M5 and M6 straps of the quads, and joins the M4 bars of the buffer macros
+to its M5 straps. M7 straps (0.544 um at 12.8 um) cross the whole die, so
+they run over the quads and reach the quads' M6 pins through V6. M8 and M9
+straps (1.6 um at 21.6 um) form the grid proper, and the M9 straps are the
+block's supply pins. The V6 and V8 arrays are cut at pitches of 0.078 and
+0.114 um, which keeps them at the spacing of the rule deck.
 
 Static IR drop may be at most 3% per rail from the bumps to any cell. The drop
 inside a quad adds to the drop in the top above it, so the limit is shared
 between the levels. A quad may drop 1.0% from its M6 pins to its cells, and the
 top 2.0% from the bumps to the quads' pins and to the strip's cells. The top
 takes the larger share because it carries the current of the whole block over
-the longer distances. Each macro counts at 1.5 mW (about 2.1 mA at 0.7 V). The
-flit buffer puts 24 mW of macros into 224 x 28 um at the strip's centre, so the
-M8 straps are denser over the buffer than elsewhere. The IR check of each
-level's sign-off run measures the drop with the activity of the workload run.
+the longer distances. Each macro counts at 1.5 mW (about 2.1 mA at 0.7 V, an
+estimate from the typical-only model). The flit buffer puts 24 mW of macros
+into the buffer band at the strip's centre under a grid of uniform pitch. The
+IR check of each level's sign-off run measures the drop with the activity of
+the workload run. The feed points on M9 that stand for the bumps are not
+chosen yet, so no drop has been measured.
 
 Clocks and timing
 -----------------
 
-``core_clk`` enters on the west edge. The clock tree of the top runs a trunk
-east along the strip and drops into each quad at the middle of its north edge,
-beside the quad's ``q2t_`` and ``t2q_`` pins. Each quad builds its own tree
-from that pin, and its insertion delay is part of its timing model. The tree of
-the top is balanced so that the clock reaches the quads' registers (pin arrival
-plus insertion delay) together with the top's own registers. The registers on
-both sides of each top-quad port then work on the same edge, and the release
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters on the west edge. The top's tree has two parts. A trunk
+of three BUFx16f repeaters, at most 110 um apart, runs from the pin down to
+the first rows above the quads and along them to the middle of the quads'
+pins. The strip's register tree grows from the trunk's end. From the same
+point a binary tree of equal branches (a BUFx16f root, a BUFx16f for each
+pair of quads, and a BUFx12f tap above each quad's pin) takes the clock to
+the quads' ``core_clk`` pins at the middle of their north edges. The quads'
+registers lag their pins by the insertion delay of their views (130 ps at SS,
+71 ps at FF), so the stage compares both sides at the slow corner and puts
+BUFx6f delay buffers ahead of whichever side is early. The registers on both
+sides of each top-quad port then work on the same edge, and the release
 reaches the 16 FIFOs on one edge.
 
-Each ``rxclk_qN`` pin sits on the south edge below its quad's ``rx_clk`` pin
-and enters the quad directly. The top has no register on a receive clock.
+Each quad builds its own trees from its ``core_clk`` and ``rx_clk`` pins, and
+their insertion delays are part of its timing views. Each ``rxclk_qN`` pin
+sits on the south edge below its quad's ``rx_clk`` pin and enters the quad
+directly. The top has no register on a receive clock.
 
 Clock gates sit on both clocks of each FIFO macro (8 per quad) and of each
-buffer macro (32 in the top), all through ``rxa_clock_gate``.
+buffer macro (32 in the top), all through ``rxa_clock_gate``. A macro clock
+pin takes 25 fF, more than an ICGx1 gate drives within the slew limit, and a
+gate left where the tree builder puts it clocks its macro far behind the
+registers. The clock tree stage therefore handles the macro clocks in four
+steps, in this order:
+
+- It takes the macro clock pins off their gates before the tree is built, so
+  that each gate is a leaf of the register tree.
+- After the tree, it moves each gate beside its macro's clock pin and puts a
+  BUFx12f between the gate and the pin.
+- It moves each gate up the register tree to the net whose arrival puts its
+  macro nearest the registers' mean, taking no clock from farther than 80 um.
+- It reads the constraints again with the tree built, so that the port
+  budgets count from the registers' mean.
+
+The 80 um reach is needed because a reach of 60 um left one read gate on a
+lower branch, and its macro came out 54 ps late after routing
+(runs/clock-tree.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure
+     - result
+     - run
+   * - quad FIFO read clocks against the registers' mean, SS
+     - +5 to +10 ps
+     - final quad of 18:50, runs/clock-tree.rst
+   * - quad FIFO write clocks against the registers' mean, SS
+     - -17 to +33 ps
+     - final quad of 18:50, runs/clock-tree.rst
+   * - quad skew, ``core_clk`` and ``rx_clk``, SS and FF
+     - 7.9 and 6.9 ps, 9.4 and 10.7 ps
+     - final quad of 18:50, runs/quad-route.rst
+   * - top, quads' registers against the strip's mean, SS
+     - -3.6 to -4.6 ps
+     - clock tree stage on the placement of 17:52, runs/clock-tree.rst
+   * - top, strip register skew, SS and FF
+     - 36 and 42 ps
+     - clock tree stage on the placement of 17:52, runs/clock-tree.rst
+   * - top, buffer macros against the strip's mean, SS
+     - -8 to +13 ps
+     - clock tree stage on the placement of 17:52, runs/clock-tree.rst
+
+Timing targets
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -957,11 +1197,12 @@ buffer macro (32 in the top), all through ``rxa_clock_gate``.
    * - threshold voltage
      - SLVT cells at most 32% of cells at each level
    * - crossings
-     - 1.0 ns on Gray pointers, synchronized bits and asynchronous inputs
+     - 1.0 ns on Gray pointers, synchronized bits, held words and
+       asynchronous inputs
    * - macro arcs
-     - 218 ps from rclk to read data and 50 ps setup (typical-only model,
-       used at all corners, so the timing of paths through a macro is an
-       estimate)
+     - 218 ps from rclk to read data, 50 ps setup and 50 ps hold, from the
+       typical-only model at all corners with a further 10% derate each way,
+       so the timing of paths through a macro is an estimate
 
 A port budget counts from the mean clock arrival at the registers of the port,
 because both neighbors are timed with the block as one synchronous system.
@@ -989,59 +1230,87 @@ Each top port sees a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
    * - top ``cfg_*``
      - ``core_clk``
      - input and output 500 ps
+   * - top ``rst_n`` to the quads' ``rst_n`` pins
+     -
+     - 700 ps inside the top
    * - quad ``rx_lN_data``, ``rx_lN_valid``
      - ``rx_clk``
-     - input 380 ps (350 ps and the top's 2 um stub, budgeted at 30 ps)
+     - input 400 ps (the top's 350 ps and 50 ps for the stub through the top)
    * - quad ``q2t_*``
      - ``core_clk``
-     - output 700 ps (300 ps inside the quad)
+     - output 650 ps (350 ps inside the quad)
    * - quad ``t2q_*``
      - ``core_clk``
-     - input 700 ps (300 ps inside the quad)
-   * - ``scan_in``, ``scan_out`` at both levels
-     - shift clocks
-     - input and output 4 ns of the 10 ns period
+     - input 600 ps (400 ps inside the quad)
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - clock of the chain
+     - top 100 ps, quad 650 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - clock of the chain
+     - top 2 ns, quad 3 ns (the top's 2 ns and the wire along the strip), of
+       the 10 ns period
 
-The 700 ps that the top has on a quad port covers the longest crossbar path
-(about 430 um from an outer quad to the far end of the buffer) with its
-selections. It is an estimate until the timing run of the top.
+The top has 650 ps of each quad-port path for its wires and the crossbar
+selection, which covers the longest crossbar path of about 450 um. The top's
+timing after its global route still misses on long control nets (see the last
+section).
 
 Spare cells
 -----------
 
-Each level carries spare cells of about 2.5% of its cell area, in mixed
-groups on a grid with at most 28 um between groups, so that every point of
-the level's placement area is within 20 um of a group (28 / sqrt 2 = 19.8 um).
-A group is placed at the nearest free site where its grid point falls on a
-macro. The spare flops are scan flops on a running clock, stitched into the
-chains of their domain, and their data inputs are tied low.
+Each level carries spare cells of at least 2.5% of its final cell area, in
+groups spread so that every point of its rows lies within 20 um of a group. A
+group holds a tie cell, one scan flop (SDFHx1) on each clock of its level with
+its data input tied low, and sets of twelve gates. A set has two each of
+INVx1, NAND2xp5 and NOR2xp33, and one each of AOI21xp5, OAI21xp5, AND2x2,
+OR2x2, XOR2xp5 and BUFx2. The top's groups cover the strip only, since each
+quad holds spares of its own.
+
+The spare stage runs after placement. It lays a grid of at most 26 um over the
+core, keeps the points that have rows within half a pitch, and moves a point
+that falls on a macro to its nearer side, past the halo. It then gives every
+group as many sets as 2.5% of the placed cell area allows. Each spare flop
+joins the scan chain of its clock after the nearest chained flop. The spare
+gates and their ties are kept from repair, while the flops stay free so that
+the clock tree can reach them.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cell area (estimate)
-     - group
-     - group area
-     - groups and grid
+     - groups
+     - grid (um)
+     - sets a group
      - spare area
+     - farthest point of the rows
+     - run
    * - quad
-     - 3,740 um2
-     - 2 scan flops on ``rx_clk``, 2 on ``core_clk``, 2 NAND2, 2 NOR2, 2 INV,
-       AOI21, OAI21, AND2, XOR2
-     - 2.14 um2
-     - 44, in 11 columns of 13.6 um and 4 rows of 15 um
-     - 94 um2 (2.5%)
+     - 10
+     - 25.4 x 24.3
+     - 6
+     - 58.5 um2, 2.59% of the placed cells, 2.42% of the final cells
+     - 19.1 um
+     - final quad of 18:50 (runs/quad-route.rst) and of 19:14
+       (runs/own-checks.rst)
    * - top
-     - 4,400 um2
-     - 2 scan flops on ``core_clk`` and the same 10 gates
-     - 1.41 um2
-     - 78, in 26 columns of 25 um and 3 rows of 22.7 um over the strip
-     - 110 um2 (2.5%)
+     - 73
+     - at most 26
+     -
+     - 2.62% of the cells at the clock tree stage
+     - 18.2 um
+     - clock tree database of 18:58 (runs/own-checks.rst)
 
-The quad grid puts about 11 groups in each lane column, so the read logic of
-each lane has a group within 10 um. The group count is set again from the cell
-area of the first synthesis.
+The clock tree and the repairs add about 7% to the quad's cell area after the
+spares are placed. Groups sized at 2.5% of the placed area therefore end
+below the specification's 2.5% of the final area, and they need about 2.7% of
+the placed area to hold it. A spare flop whose chained flop drives the next
+scan input through a repair buffer or inverter ends on a dead branch off the
+chain (one in the final quad of 19:14, 19 of 73 at the top's clock tree stage
+of 18:58). The spare stage has to follow the chain through buffers and
+inverters to the net of the next scan input.
+
+A quad group offers 72 gates, and the B1 changes below need about 20 per
+quad and about 9 and one flop in the top.
 
 B1 provisions
 -------------
@@ -1064,15 +1333,16 @@ Change 1 is applied once the PHY's SRIS ppm figure confirms the new threshold.
        ordered-set word is removed in the cycle ``t2q_release`` arrives
      - about 5 per lane (the new compare and the release gate), about 20 per
        quad
-     - the 7 fill bits of each lane and the ``t2q_release`` register output
-       kept as nets beside a spare group, and the slack reserve below
+     - the 7 fill bits of each lane and the quad's release register output,
+       kept as named nets, and the slack reserve below
    * - 2, top
      - a sticky flag, set when a link's flit lock drops while its L0 flag
        (``LINK_CFG`` bit 8+k) is set, read as ``EVENTS`` bit 8 and cleared
        by that read
      - about 9 and one spare flop
-     - the L0 flags, a registered lock-loss pulse per link, and ``EVENTS`` bit
-       8 read from a tie cell with its decoded read strobe
+     - the L0 flags, a registered lock-loss pulse per link kept through
+       synthesis, and ``EVENTS`` bit 8 read from a kept tie cell with its
+       decoded read strobe
 
 Change 1 sits on the read-pointer-to-address path, where a spare gate and a
 detour of some tens of um cannot be paid for by resizing. A0 therefore keeps
@@ -1081,61 +1351,107 @@ lanes of each quad:
 
 - every path that ends at the D pin of a lane's read-address flop and starts
   at the read pointer, the synchronized write pointer, the tag array, or the
-  ``t2q_release`` or ``t2q_skip_en`` register
+  release or skip-enable register
 - every path that ends at the D pin of a lane's ``q2t_fill_high`` flag and
   starts at the read pointer or the synchronized write pointer
 
-The A0 constraints hold the reserve as a tighter maximum delay on these paths,
-with its reason written beside it, and a report of the project lists their
-slack in every A0 run. That report runs from the first routed database.
+The lanes share one read decision, so each lane's flops are checked against
+the registers of all four lanes. The flow holds the reserve in every setup
+repair of the quad. While the repair runs, the read-address flops carry 140 ps
+of extra setup uncertainty, so it aims 20 ps past the reserve on their paths,
+and every stage reports their slack. The fill-high flags are not yet held by
+the repair. ``make own-b1-reserve`` checks both groups of paths on the final
+quad.
 
 Change 2 keeps the reset of the sticky flop in its data path, because spare
 flops have no reset pin. The ``EVENTS`` read keeps its rule that an event in
-the same cycle as the read stays set for the next read. B1 brings the matching
-change to the interface specification, where ``EVENTS`` bit 8 is now reserved.
+the same cycle as the read stays set for the next read. The top's flow checks
+at every stage that the tie cell of ``EVENTS`` bit 8 is still in place. B1
+brings the matching change to the interface specification, where ``EVENTS``
+bit 8 is now reserved.
 
-Figures and where they are measured
------------------------------------
+Measured figures
+----------------
 
-No figure below has been measured. Each is derived in this plan and marked
-with the run that will measure it.
+Each row gives the target, the measured figure and the run that made it. A
+figure without a run is not measured yet.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plan value
-     - measured by
+     - target or derived value
+     - measured
+     - run
    * - cells
-     - top about 19,000, quad about 22,000 (estimate)
-     - first synthesis, cell count by unit in runs/
+     - quad about 22,000
+     - quad 16,882 at synthesis and 18,003 placed, top 36,494 at synthesis
+       and 60,605 placed
+     - synthesis of 16:19 and on the RTL of 16:55
+       (runs/synthesis-first.rst), placement of 17:52 (runs/placement.rst)
    * - flops
-     - top about 10,330, quad about 1,860 and 620 (estimate)
-     - first synthesis, and the scan shift simulation for the chains
+     - top about 10,200 in the RTL of 18:28 (estimate)
+     - quad 3,004 and top 9,561 at synthesis
+     - synthesis of 16:19 and on the RTL of 16:55
+       (runs/synthesis-first.rst)
+   * - scan chains
+     - at most 250 flops
+     - longest 205 (quad ``rx_clk``), 135 (quad ``core_clk``) and 218 (top)
+       placed, 208 and 142 in the final quad
+     - 17:52 (runs/placement.rst), ``make own-scan-shift`` on the final quad
+       of 19:14 (runs/own-checks.rst)
    * - quad utilization
      - 52%
-     - placement, held by the floorplan check in CI
+     - 52.3% placed, 55% final
+     - 17:52 (runs/placement.rst), 18:50 (runs/quad-route.rst)
+   * - SLVT share
+     - at most 32%
+     - quad 2.7% placed and 1.2% final, top 4.3% placed
+     - 17:52 (runs/placement.rst), ``make own-slvt-share`` on the final quad
+       of 19:14 (runs/own-checks.rst)
+   * - quad timing, setup at SS and hold at FF
+     - 0 ps or more
+     - +142.3 ps and +8.7 ps
+     - final quad of 18:50 (runs/quad-route.rst)
+   * - top timing, setup at SS
+     - 0 ps or more
+     - -142.0 ps placed, -218.7 ps after global route, before any repair
+       on routed wires
+     - 18:28 (runs/timing-rtl.rst)
+   * - timing through the macros
+     - closes with the typical-only model
+     - part of the timing figures above, which are estimates on those paths
+     -
    * - wires across the strip's centre
-     - 742 of 1,896 tracks (estimate)
-     - top global route congestion map in runs/
-   * - strip density beside the buffer
-     - 56% south band, 32% north band (estimate)
-     - strip density map at the top's placement in runs/
+     - about 1,370 (estimate)
+     - 1,073 tracks of overflow at 17:52 and 135 at 18:28 after the global
+       route. The routes of 18:59 and 19:12 on later databases did not
+       finish, so ``make own-strip-congestion`` fails, and the top has no
+       detailed route yet
+     - 17:52 (runs/top-groute.rst), 18:28 (runs/timing-rtl.rst),
+       runs/own-checks.rst
    * - latency at x16, x8, x4
-     - 15, 17, 21 cycles, 16, 18, 22 at -300 ppm
-     - bench run test=latency
+     - at most 22 cycles, schedule 15, 17, 21, and 16, 18, 22 at -300 ppm
+       (derived)
+     - 15, 17, 21 cycles
+     - bench run ``test=latency`` with the RTL of 18:28
+       (runs/timing-rtl.rst)
    * - throughput
      - 128 bytes per cycle in all bifurcations
-     - bench run test=workload and bench run test=throughput
-   * - timing through the macros
-     - closes with the typical-only model (estimate)
-     - sign-off timing of each level
+     - 128 bytes per cycle
+     - bench runs ``test=workload`` and ``test=throughput`` with the RTL of
+       18:28 (runs/timing-rtl.rst)
    * - static IR drop
      - at most 1.0% in a quad and 2.0% in the top
-     - IR check of each level's sign-off run
+     - not measured, the feed points are not chosen
+     -
    * - spare area
-     - 2.5% at each level (estimate)
-     - first placement of each level, recorded in runs/
+     - at least 2.5% of the final cells
+     - quad 2.42%, top 2.62% at its clock tree stage
+     - 19:14 and 18:58 (runs/own-checks.rst)
    * - B1 slack reserve
      - at least 120 ps on the reserved paths
-     - reserved-path report in every A0 run, from the first routed database
+     - read-address flops +272.8 ps. Fill-high flags 113.3 ps in lane 0 and
+       119.5 ps in lane 3, short of the reserve
+     - ``make own-b1-reserve`` on the final quad of 19:14
+       (runs/own-checks.rst)
