@@ -7,10 +7,11 @@ cd "$(dirname "$0")/.."
 rtl=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/four_state}
 seed=${SEED:-1}
+sim=${SIM:-poppy}
 mkdir -p "$build"
 
-if ! command -v poppy > /dev/null; then
-  echo "four-state check: poppy not found"
+if ! command -v "$sim" > /dev/null; then
+  echo "four-state check: $sim not found"
   exit 1
 fi
 
@@ -25,7 +26,7 @@ fi
 
 # compile and run in four states
 echo "four-state check of $rtl, seed $seed"
-poppy sim -f "$build/four_state.f" --timescale 1ps/1fs --top rxa_four_state_tb --seed "$seed" > "$build/four_state.log" 2>&1
+"$sim" sim -f "$build/four_state.f" --timescale 1ps/1fs --top rxa_four_state_tb --seed "$seed" > "$build/four_state.log" 2>&1
 status=$?
 grep -v '^\s*$' "$build/four_state.log" | tail -n 25
 
