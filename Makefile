@@ -154,3 +154,308 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/groute.odb flow/lib/layout_map.py
 
 clean:
 	rm -rf $(QUAD_DIR) $(TOP_DIR)
+
+# Continuous integration
+#
+# Every step prints "ci PASS step" or "ci FAIL step" at the start of a line, so that make -k ci goes on past a
+# failure and .ci/run can count the verdicts. Steps that read the same build wait for it, and the others can run
+# side by side under -j.
+
+CI_OUT       ?= $(BUILD)/signoff-ci
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 2
+CORNERS      := SS TT FF
+QUAD_VIEWS   := $(QUAD_DIR)/$(QUAD).lef $(foreach corner,$(CORNERS),$(QUAD_DIR)/$(QUAD)_$(corner).lib)
+comma        := ,
+
+CI_STEPS := design-quad design-top mutants-quad mutants-top \
+            quad-place quad-views early-quad equiv-quad floorplan-quad \
+            top-synth early-top top-place floorplan-top bench four-state
+
+.PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
+
+ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-tools:
+	@echo $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# Run a step into its own log, then print the end of the log and the verdict with the step's time
+define ci_step
+	@mkdir -p $(CI_OUT)/logs
+	@echo "ci: $(1) started at $$(date +%T)"; \
+	start=$$(date +%s); \
+	if { $(2); } > $(CI_OUT)/logs/$(1).log 2>&1 < /dev/null; then \
+	    tail -n 15 $(CI_OUT)/logs/$(1).log; \
+	    echo "ci PASS $(1) ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	    tail -n 40 $(CI_OUT)/logs/$(1).log; \
+	    echo "ci FAIL $(1) ($$(( $$(date +%s) - start )) s, log in $(CI_OUT)/logs/$(1).log)"; \
+	    exit 1; \
+	fi
+endef
+
+quad_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(QUAD).toml
+top_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) signoff/$(TOP).toml
+
+# Timing views of the quad at the other corners
+# Each corner has a session of its own, because with several corners loaded the fast view takes the slow
+# clock-to-output. Every session also writes the abstract, so the sessions run one after another.
+quad: quad-views
+quad-views: $(QUAD_VIEWS)
+
+$(QUAD_DIR)/$(QUAD)_TT.lib: $(QUAD_DIR)/abstract.sha | $(QUAD_DIR)/$(QUAD).lef
+	$(call STAGE_ENV,$(QUAD)) SDC=$(QUAD_DIR)/view.sdc CORNER=TT \
+	$(PNR_RUN) -log $(@D)/abstract_TT.log flow/lib/abstract.tcl
+
+$(QUAD_DIR)/$(QUAD)_FF.lib: $(QUAD_DIR)/abstract.sha | $(QUAD_DIR)/$(QUAD)_TT.lib
+	$(call STAGE_ENV,$(QUAD)) SDC=$(QUAD_DIR)/view.sdc CORNER=FF \
+	$(PNR_RUN) -log $(@D)/abstract_FF.log flow/lib/abstract.tcl
+
+# Sources and bench
+ci-design-quad:
+	$(call ci_step,design-quad,$(quad_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD))
+
+ci-design-top:
+	$(call ci_step,design-top,$(top_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP))
+
+ci-mutants-quad:
+	$(call ci_step,mutants-quad,$(quad_signoff) --only mutants --out $(CI_OUT)/$(QUAD)-mutants)
+
+ci-mutants-top:
+	$(call ci_step,mutants-top,$(top_signoff) --only mutants --out $(CI_OUT)/$(TOP)-mutants)
+
+ci-bench:
+	$(call ci_step,bench,BUILD_DIR=$(BUILD)/bench tests/run_bench.sh)
+
+ci-four-state:
+	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
+
+# Quad layout
+ci-quad-place:
+	$(call ci_step,quad-place,$(MAKE) --no-print-directory quad-place)
+
+ci-quad-views: ci-quad-place
+	$(call ci_step,quad-views,$(MAKE) --no-print-directory quad-views)
+
+ci-early-quad: ci-quad-place
+	$(call ci_step,early-quad,$(quad_signoff) --early $(QUAD_DIR)/place.def --out $(CI_OUT)/$(QUAD)-early)
+
+ci-equiv-quad: ci-quad-place
+	$(call ci_step,equiv-quad,EQUIV_TOP=$(QUAD) EQUIV_NETLIST=$(QUAD_DIR)/place.v EQUIV_STAGES=$(QUAD_DIR)/stages \
+	    EQUIV_DIR=$(QUAD_DIR)/equiv EQUIV_SOURCES="$(QUAD_RTL)" EQUIV_LIBS="$(SLOW_LIBS)" \
+	    EQUIV_CLOCKS="core_clk rx_clk" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
+	    THREADS=$(THREADS) $(EQUIV_RUN))
+
+ci-floorplan-quad: ci-quad-place
+	$(call ci_step,floorplan-quad,LEVEL=$(QUAD) DEF=$(QUAD_DIR)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Top layout, on the quad's views
+ci-top-synth:
+	$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth)
+
+ci-early-top: ci-top-synth ci-quad-views
+	$(call ci_step,early-top,$(top_signoff) --early $(TOP_DIR)/synth.v --out $(CI_OUT)/$(TOP)-early)
+
+ci-top-place: ci-top-synth ci-quad-views
+	$(call ci_step,top-place,$(MAKE) --no-print-directory top-place)
+
+ci-floorplan-top: ci-top-place
+	$(call ci_step,floorplan-top,LEVEL=$(TOP) DEF=$(TOP_DIR)/place.def PLATFORM_DIR=$(PLATFORM_DIR) QUAD_DIR=$(QUAD_DIR) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Clock tree, routing and hand-off
+#
+# Each level goes on from its placement through spares, clock tree, global and
+# detailed routing, a repair of the routed wires and the final database. The
+# top takes the quad's views from the routed quad, one Liberty file a corner.
+
+KLAYOUT         ?= klayout
+GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeregfile_64x64
+CELL_GDS        := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_CORNERS    := SS TT FF
+LAYOUT_STAGES   := spares cts grt route eco final
+LAYOUT_LIB      := $(FLOW_LIB) flow/lib/corners.tcl flow/lib/clock_report.tcl flow/lib/plan.tcl
+
+QUAD_FINAL_VIEWS := $(QUAD_DIR)/views/$(QUAD).lef $(foreach corner,$(VIEW_CORNERS),$(QUAD_DIR)/views/$(QUAD)_$(corner).lib)
+TOP_FINAL_VIEWS  := $(TOP_DIR)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/$(TOP)_$(corner).lib)
+
+LEVEL_SDC_$(QUAD)   := $(QUAD_SDC)
+LEVEL_SDC_$(TOP)    := $(TOP_SDC)
+LEVEL_BLOCKS_$(TOP) := $(QUAD_FINAL_VIEWS)
+LEVEL_ENV_$(TOP)    := QUAD_DIR=$(QUAD_DIR)/views
+
+.PHONY: quad-spares quad-cts quad-grt quad-route quad-eco quad-final quad-final-views quad-gds quad-handoff \
+        top-spares top-cts top-grt top-route top-eco top-final top-final-views top-gds top-handoff handoff
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval quad-$(stage): $(QUAD_DIR)/$(stage).odb))
+$(foreach stage,$(LAYOUT_STAGES),$(eval top-$(stage): $(TOP_DIR)/$(stage).odb))
+quad-final-views: $(QUAD_FINAL_VIEWS)
+top-final-views: $(TOP_FINAL_VIEWS)
+quad-gds: $(QUAD_DIR)/final.gds
+top-gds: $(TOP_DIR)/final.gds
+quad-handoff: quad-gds quad-final-views
+top-handoff: top-gds top-final-views
+handoff: quad-handoff top-handoff
+
+# One layout stage: level, stage, stage before
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb $$(LEVEL_SDC_$(1)) $$(LEVEL_BLOCKS_$(1)) $(LAYOUT_LIB) flow/lib/$(2).tcl \
+                        flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_TOUCH))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	$$(call STAGE_ENV,$(1)) SDC=$$(LEVEL_SDC_$(1)) $$(LEVEL_ENV_$(1)) \
+	$$(PNR_RUN) -log $$(@D)/$(2).log flow/lib/$(2).tcl
+endef
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),spares,place)))
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),cts,spares)))
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),grt,cts)))
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),route,grt)))
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),eco,route)))
+$(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),final,eco)))
+
+# Views of the routed levels, each corner in a session of its own, from
+# constraints without driving cells
+$(TOP_DIR)/view.sdc: $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define final_views
+$(BUILD)/$(1)/views/views.sha: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/view.sdc $$(LEVEL_BLOCKS_$(1)) $(LAYOUT_LIB) \
+                               flow/lib/views.tcl FORCE
+	$$(call stamp,$$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views/views.sha
+	$$(call STAGE_ENV,$(1)) SDC=$(BUILD)/$(1)/view.sdc CORNER=$$* VIEWS_DIR=$$(@D) $$(LEVEL_ENV_$(1)) \
+	$$(PNR_RUN) -log $$(@D)/views_$$*.log flow/lib/views.tcl
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_SS.lib
+endef
+$(foreach level,$(QUAD) $(TOP),$(eval $(call final_views,$(level))))
+
+# GDS, merged from the DEF and the cells' layouts by KLayout. The register
+# files have no layout and stay empty cells.
+$(QUAD_DIR)/final.gds: $(QUAD_DIR)/final.odb flow/lib/gds.py
+	$(KLAYOUT) -zz -r flow/lib/gds.py -rd design=$(QUAD) -rd def_file=$(QUAD_DIR)/final.def -rd out_file=$@ -rd tech=$(GDS_TECH) \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS))" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/views/$(QUAD).lef flow/lib/gds.py
+	$(KLAYOUT) -zz -r flow/lib/gds.py -rd design=$(TOP) -rd def_file=$(TOP_DIR)/final.def -rd out_file=$@ -rd tech=$(GDS_TECH) \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)" -rd cell_gds="$(CELL_GDS)" \
+	    -rd block_gds="$(abspath $(QUAD_DIR)/final.gds)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+# Own target checks
+#
+# The project's own checks of what sign-off does not measure, on the final
+# databases of both levels. Each check reads what the flow left and runs no
+# stage. own-checks prints a verdict for each and fails while a check fails or
+# a passing check still has its row in signoff/pending.
+
+OWN_OUT     ?= $(BUILD)/own-checks
+OWN_CHECKS  := scan-shift flat-timing slvt-share spare-cells b1-reserve strip-congestion
+TT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))))
+OWN_TIMEOUT := timeout 1800
+QUAD_BLOCK  := $(QUAD) $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_SDC)
+TIMING_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LEVEL_SDC_$(1)) NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final.spef
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-scan-shift-quad own-scan-shift-top own-flat-timing-quad \
+        own-spare-cells-quad own-spare-cells-top
+
+own-checks:
+	@mkdir -p $(OWN_OUT)/logs
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    key=$${check//-/_}; \
+	    echo "own: $$check started at $$(date +%T)"; \
+	    if $(MAKE) --no-print-directory -k own-$$check > $(OWN_OUT)/logs/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    grep -E 'PASS|FAIL' $(OWN_OUT)/logs/$$check.log | tail -n 12; \
+	    if [ $$verdict = PASS ] && grep -q "^$$key " signoff/pending; then \
+	        echo "own FAIL $$check: it passes, so its row in signoff/pending must go"; failed=1; \
+	    elif [ $$verdict = PASS ]; then \
+	        echo "own PASS $$check"; \
+	    else \
+	        echo "own FAIL $$check (log in $(OWN_OUT)/logs/$$check.log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Scan shift through every chain of each level's final netlist, the top with
+# the quads' netlists below it. The cells are modelled from their Liberty. The
+# shift runs even where the trace finds a fault, so that both are reported.
+$(OWN_OUT)/scan/cells.v: $(TT_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+SCAN_MODELS = $(OWN_OUT)/scan/cells.v $(OWN_OUT)/scan/$(1)/stubs.v tb/models/ICGx1_ASAP7_75t_R.v rtl/models/fakeregfile_64x64.v
+
+own-scan-shift: own-scan-shift-quad own-scan-shift-top
+
+own-scan-shift-quad: $(OWN_OUT)/scan/cells.v
+	@mkdir -p $(OWN_OUT)/scan/$(QUAD)
+	@rm -f $(OWN_OUT)/scan/$(QUAD)/chains.txt
+	@status=0; \
+	python3 -B scripts/scan_chains.py --netlist $(QUAD_DIR)/final.v --top $(QUAD) --clocks core_clk,rx_clk \
+	    --chains $(OWN_OUT)/scan/$(QUAD)/chains.txt --stubs $(OWN_OUT)/scan/$(QUAD)/stubs.v || status=1; \
+	SIM=$(SIM) SCAN_BENCH=tests/scan/$(QUAD)_scan_tb.sv SCAN_TOP=$(QUAD)_scan_tb SCAN_CHAINS=$(OWN_OUT)/scan/$(QUAD)/chains.txt \
+	    SCAN_DIR=$(OWN_OUT)/scan/$(QUAD) SCAN_MODELS="$(call SCAN_MODELS,$(QUAD)) $(QUAD_DIR)/final.v" \
+	    tools/scan_shift.sh || status=1; \
+	exit $$status
+
+own-scan-shift-top: $(OWN_OUT)/scan/cells.v
+	@mkdir -p $(OWN_OUT)/scan/$(TOP)
+	@rm -f $(OWN_OUT)/scan/$(TOP)/chains.txt
+	@status=0; \
+	python3 -B scripts/scan_chains.py --netlist $(TOP_DIR)/final.v --top $(TOP) --block $(QUAD_DIR)/final.v \
+	    --clocks core_clk,rxclk_q0,rxclk_q1,rxclk_q2,rxclk_q3 \
+	    --chains $(OWN_OUT)/scan/$(TOP)/chains.txt --stubs $(OWN_OUT)/scan/$(TOP)/stubs.v || status=1; \
+	SIM=$(SIM) SCAN_BENCH=tests/scan/$(TOP)_scan_tb.sv SCAN_TOP=$(TOP)_scan_tb SCAN_CHAINS=$(OWN_OUT)/scan/$(TOP)/chains.txt \
+	    SCAN_DIR=$(OWN_OUT)/scan/$(TOP) SCAN_MODELS="$(call SCAN_MODELS,$(TOP)) $(QUAD_DIR)/final.v $(TOP_DIR)/final.v" \
+	    tools/scan_shift.sh || status=1; \
+	exit $$status
+
+# Flat timing of the top with the quads' own netlists and wires, one session
+# a corner. The quad alone runs the same script without blocks.
+own-flat-timing:
+	@mkdir -p $(OWN_OUT)/flat
+	@status=0; for corner in SS FF; do \
+	    $(call TIMING_ENV,$(TOP)) LEVEL=$(TOP) BLOCKS="$(QUAD_BLOCK)" CORNER=$$corner OUT_DIR=$(OWN_OUT)/flat/$(TOP) \
+	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/flat/$(TOP)-$$corner.log scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+own-flat-timing-quad:
+	@mkdir -p $(OWN_OUT)/flat
+	@status=0; for corner in SS FF; do \
+	    $(call TIMING_ENV,$(QUAD)) LEVEL=$(QUAD) CORNER=$$corner OUT_DIR=$(OWN_OUT)/flat/$(QUAD) \
+	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/flat/$(QUAD)-$$corner.log scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# Threshold mix and spare cells of each level
+own-slvt-share:
+	python3 -B scripts/slvt_share.py --def $(QUAD_DIR)/final.def --copies 4 --def $(TOP_DIR)/final.def --copies 1 \
+	    $(addprefix --lef ,$(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)
+
+own-spare-cells: own-spare-cells-quad own-spare-cells-top
+
+own-spare-cells-quad:
+	python3 -B scripts/spare_cells.py --def $(QUAD_DIR)/final.def --netlist $(QUAD_DIR)/final.v $(addprefix --lef ,$(CELL_LEFS))
+
+own-spare-cells-top:
+	python3 -B scripts/spare_cells.py --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/final.v --block $(QUAD_DIR)/final.v \
+	    $(addprefix --lef ,$(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)
+
+# Setup reserve of the first respin change, at the slow corner in the quad
+own-b1-reserve:
+	@mkdir -p $(OWN_OUT)/b1_reserve
+	$(call TIMING_ENV,$(QUAD)) LEVEL=$(QUAD) CORNER=SS OUT_DIR=$(OWN_OUT)/b1_reserve \
+	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/b1_reserve/b1_reserve.log scripts/b1_reserve.tcl
+
+# Overflow of the top's last global route
+own-strip-congestion:
+	python3 -B scripts/strip_congestion.py --report $(TOP_DIR)/reports/grt.congestion.rpt --before $(TOP_DIR)/cts.odb \
+	    --after $(TOP_DIR)/grt.odb

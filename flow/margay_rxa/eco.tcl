@@ -15,3 +15,26 @@ proc report_eco_provisions {file} {
     close $out
     log_step "spare status tie [get_full_name $tie] kept"
 }
+
+# Spare groups
+# The groups cover the strip. The quads hold spares of their own, so no
+# group stands over them.
+set spare_share      0.025
+set spare_pitch      26.0
+set spare_tie        TIELOx1_ASAP7_75t_R
+set spare_flop       SDFHx1_ASAP7_75t_R
+set spare_logic {
+    INVx1_ASAP7_75t_R    2
+    NAND2xp5_ASAP7_75t_R 2
+    NOR2xp33_ASAP7_75t_R 2
+    AOI21xp5_ASAP7_75t_R 1
+    OAI21xp5_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R   1
+    OR2x2_ASAP7_75t_R    1
+    XOR2xp5_ASAP7_75t_R  1
+    BUFx2_ASAP7_75t_R    1
+}
+
+# Hold margin of the routed repair. The top repairs only what fails, because
+# hold buffers in the full strip cost the router more than the margin gains.
+set routed_hold_margin 0.0

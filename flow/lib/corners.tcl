@@ -1,0 +1,130 @@
+# Slow and fast corner sessions
+
+set corners {SS FF}
+
+# Take one library of each group and flavour. The kit has two fast SIMPLE RVT
+# libraries, and the first is the platform's.
+proc timing_libraries {corner} {
+    set libraries {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend libraries [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    lappend libraries $::platform/lib/NLDM/fakeregfile_64x64.lib
+    return $libraries
+}
+
+# The quad's views carry the corner in their file names
+proc block_libraries {corner} {
+    set libraries {}
+    foreach lib $::block_libs {
+        lappend libraries [regsub {_SS\.lib$} $lib _$corner.lib]
+    }
+    return $libraries
+}
+
+# Open a stage at both corners, with propagated clocks once the tree stands
+proc load_corners {stage {tree_built 1}} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [list {*}[timing_libraries $corner] {*}[block_libraries $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::build/$stage.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+    log_step "loaded $stage at [join $::corners { and }]"
+}
+
+# Write setup at the slow corner, hold at both, and the area
+proc report_corners {stage} {
+    set file $::reports/$stage.corners.txt
+    set out [open $file w]
+    set setup_wns [worst_slack -max -corner SS]
+    set setup_tns [total_negative_slack -max -corner SS]
+    set hold_slow [worst_slack -min -corner SS]
+    set hold_fast [worst_slack -min -corner FF]
+    set hold_tns [total_negative_slack -min -corner FF]
+    puts $out [format "setup WNS SS  %8.1f ps" $setup_wns]
+    puts $out [format "setup TNS SS  %8.1f ps" $setup_tns]
+    puts $out [format "hold WNS SS   %8.1f ps" $hold_slow]
+    puts $out [format "hold WNS FF   %8.1f ps" $hold_fast]
+    puts $out [format "hold TNS FF   %8.1f ps" $hold_tns]
+    puts $out [format "pins over the slew limit %d, over the load limit %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    close $out
+    report_design_area >> $file
+    report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $::reports/$stage.setup.txt
+    report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $::reports/$stage.hold.txt
+    report_threshold_mix $file
+    log_step [format "%s setup WNS %.1f TNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF" \
+        $stage $setup_wns $setup_tns $hold_slow $hold_fast]
+}
+
+# Count the markers in a router's violation report
+proc route_violations {file} {
+    set text [read [set channel [open $file]]][close $channel]
+    return [regexp -all {violation type} $text]
+}
+
+# Extract the routed wires and give them to the timer at each corner. The kit
+# has one set of extraction rules, so both corners read the same file.
+proc extract_corners {file} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $file
+    foreach corner $::corners {
+        read_spef -corner $corner $file
+    }
+}
+
+# Repair setup, keeping the respin's slack reserve where the level has one
+proc repair_setup {args} {
+    set reserved [expr {[info procs reserve_eco_slack] ne ""}]
+    if {$reserved} {
+        reserve_eco_slack 1
+    }
+    repair_timing -setup {*}$args
+    if {$reserved} {
+        reserve_eco_slack 0
+    }
+}
+
+# Swap a cell for the next stronger one of its function and flavour, which
+# has the same pins. Returns 1 if it found one.
+proc size_up {inst} {
+    set pattern {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$}
+    if {![regexp $pattern [[$inst getMaster] getName] -> function drive fast flavor]} {
+        return 0
+    }
+    set strength [drive_strength $drive]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp $pattern [$master getName] -> other_function other_drive other_fast other_flavor]} {
+                continue
+            }
+            if {$other_function ne $function || $other_flavor ne $flavor} {
+                continue
+            }
+            set other [drive_strength $other_drive]
+            if {$other > $strength && ($best eq "" || $other < [lindex $best 0])} {
+                set best [list $other $master]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    $inst swapMaster [lindex $best 1]
+    return 1
+}
+
+# Drive strength of a cell from the number in its name (xp33, x1p5, x4)
+proc drive_strength {drive} {
+    set value [string map {p .} $drive]
+    return [expr {[string index $value 0] eq "." ? "0$value" : $value}]
+}

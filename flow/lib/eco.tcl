@@ -1,0 +1,103 @@
+# Routed timing repair stage
+
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/lib/clock_report.tcl
+source flow/$level/setup.tcl
+source flow/$level/eco.tcl
+load_corners route
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+
+# Time the routed wires
+extract_corners $build/route.spef
+report_corners eco.before
+
+# Repair what the routed wires broke and route the changed nets again. Each
+# repair runs only where a check fails, because the strip of the top is so
+# full that a few thousand changed cells left the router with over 20,000
+# markers. The hold margin is the level's own.
+global_route -start_incremental
+
+# Size up the driver of each net that breaks a slew or load limit. On the
+# routed top, repair_design answered three such pins with 3,355 buffers
+# against crosstalk, so only the drivers change here.
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set drivers {}
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_property $driver instance]]
+    }
+}
+set sized 0
+foreach name [lsort -unique $drivers] {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch] && [size_up $inst]} {
+        incr sized
+    }
+}
+log_step "eco: sized up $sized drivers of nets over a slew or load limit"
+if {[worst_slack -max] < 0} {
+    repair_setup -setup_margin 0.0 -max_passes 4
+}
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+
+# Clear the last few markers. Each round routes from scratch every net of the
+# cells within 2 um of a marker, macros aside, because the router keeps the wires it has
+# and can circle round one crowded pin, as it did on the top at a
+# configuration register.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {2 * $dbu}]
+for {set round 1} {$round <= 3 && [route_violations $reports/eco.drc.rpt] > 0} {incr round} {
+    if {[route_violations $reports/eco.drc.rpt] > 50} {
+        log_step "eco: too many markers to clear one by one"
+        break
+    }
+    set text [read [set channel [open $reports/eco.drc.rpt]]][close $channel]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int($value * $dbu)}}]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$cell xMax] >= $x0 - $margin && [$cell xMin] <= $x1 + $margin &&
+                [$cell yMax] >= $y0 - $margin && [$cell yMin] <= $y1 + $margin} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                        lappend nets $net
+                    }
+                }
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    log_step "eco round $round: [route_violations $reports/eco.drc.rpt] markers, [llength $nets] nets routed again"
+    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/eco.antenna.rpt
+log_step "eco: [route_violations $reports/eco.drc.rpt] violations left"
+
+# Report and save
+extract_corners $build/eco.spef
+report_clock_tree $reports/eco.clock.txt
+report_corners eco
+report_eco_provisions $reports/eco.eco.txt
+save_stage eco

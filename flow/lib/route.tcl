@@ -1,0 +1,13 @@
+# Detailed route stage
+
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$level/setup.tcl
+load_corners grt
+
+# Route on the global routes' guides and check antennas
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+detailed_route -output_drc $reports/route.drc.rpt -verbose 1
+check_antennas -report_file $reports/route.antenna.rpt
+log_step "route: [route_violations $reports/route.drc.rpt] violations left"
+save_stage route
