@@ -3,10 +3,12 @@ Runs
 
 Each row is a run of the flow that decided something, on 2026-12-20, with
 the RTL of that hour. The runs up to 17:31 have ``HUNT_OFFSETS`` at 16, and
-those of 17:52 at 64. Timing is at the slow corner on estimated parasitics,
-with ideal clocks, so hold is before any repair. WNS and TNS are in ps, area
-in um2 (cells, taps and macros, the quads included at the top). No run has
-reached detailed routing, so no DRC count exists yet.
+those of 17:52 and later at 64. Up to global placement, timing is at the
+slow corner on estimated parasitics, with ideal clocks, so hold is before
+any repair. From the clock tree on, WNS and TNS are setup at SS and hold is
+at FF, with propagated clocks, on extracted wires once the design is
+routed, and DRC counts the router's markers. WNS and TNS are in ps, area in
+um2 (cells, taps and macros, the quads included at the top).
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,121 @@ reached detailed routing, so no DRC count exists yet.
      -
      - 38,476
      - ``timing-rtl.rst``
+   * - 18:50
+     - quad
+     - clock tree
+     - 129.36 x 50.76
+     - +108.3
+     - 0
+     - +14.7
+     -
+     -
+     - 3,377
+     - ``clock-tree.rst``
+   * - 18:50
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +142.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,392
+     - ``quad-route.rst``
+   * - 19:12
+     - top
+     - global route, stopped
+     - 588.8 x 125
+     - -133.7
+     - -3,623.8
+     - -61.4
+     - 3,258
+     -
+     - 38,854
+     - ``top-route.rst``
+   * - 20:05
+     - top
+     - routed repair, stopped
+     - 588.8 x 125
+     - +26.8
+     - 0
+     - -66.1
+     -
+     - 22,986
+     - 39,198
+     - ``top-route.rst``
+   * - 20:17
+     - quad
+     - clock tree
+     - 129.36 x 50.76
+     - +78.7
+     - 0
+     - +15.0
+     -
+     -
+     - 3,376
+     - ``quad-route.rst``
+   * - 20:17
+     - quad
+     - global route
+     - 129.36 x 50.76
+     - +88.4
+     - 0
+     - +13.0
+     - 0
+     -
+     - 3,383
+     - ``quad-route.rst``
+   * - 20:17
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +103.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,385
+     - ``quad-route.rst``
+   * - 20:20
+     - top
+     - clock tree
+     - 588.8 x 125
+     - -198.0
+     - -1,428.2
+     - -66.3
+     -
+     -
+     - 38,907
+     - ``clock-tree.rst``
+   * - 20:21
+     - top
+     - global route
+     - 588.8 x 125
+     - +15.7
+     - 0
+     - -66.1
+     - 3,078
+     -
+     - 39,198
+     - ``top-route.rst``
+   * - 20:24
+     - top
+     - final, GDS and views
+     - 588.8 x 125
+     - +26.8
+     - 0
+     - -66.1
+     - 3,078
+     - 0
+     - 39,198
+     - ``top-route.rst``
 
 The top's WNS includes the quads' ``rst_n`` pins, whose bound the quad's
-timing view misstates (``placement.rst``). The pictures are drawn by
+timing view misstates (``placement.rst``). From the clock tree on, the top's
+hold is that of the lane inputs at the quads' pins, which the constraints
+count from the receive clock pins (``top-route.rst``). The pictures are drawn by
 ``make pictures`` from the last run and copied here:
 ``rxa_quad-place.png`` (the quad's placement), ``margay_rxa-place.png`` (the
 top's cell density) and ``margay_rxa-congestion.png`` (the top's global-route

@@ -4,13 +4,15 @@ include = "signoff/margay_rxa.limits.toml"
 design = "designs/margay_rxa.json"
 
 # Where the quad's layout and views stand (-D quad=FOLDER for another build)
+# The build folders can be moved with -D quad=FOLDER -D top=FOLDER
 [vars]
 quad = "build/rxa_quad"
+top = "build/margay_rxa"
 
 [files]
-synth = "build/margay_rxa/synth.v"
-def = "build/margay_rxa/final.def"
-gds = "build/margay_rxa/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,14 @@
 include = "signoff/rxa_quad.limits.toml"
 design = "designs/rxa_quad.json"
 
+# The build folder can be moved with -D quad=FOLDER
+[vars]
+quad = "build/rxa_quad"
+
 [files]
-synth = "build/rxa_quad/synth.v"
-def = "build/rxa_quad/final.def"
-gds = "build/rxa_quad/final.gds"
+synth = "$quad/synth.v"
+def = "$quad/final.def"
+gds = "$quad/final.gds"
 
 [[mode]]
 name = "func"
