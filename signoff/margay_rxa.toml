@@ -78,12 +78,8 @@ output_ns = [0.0, 0.10]
 # The receive clocks reach only the quads, whose own sign-off covers their crossings. The t2q_ and q2t_
 # signals are synchronous to core_clk on both sides and are no crossings.
 
-# Each quad releases rst_n through synchronizers of its own, which its own sign-off checks.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_quad*.rst_n"]
-reason = "the quads synchronize rst_n inside, where the quad's own crossing check judges it"
+# Each quad releases rst_n through synchronizers of its own, which the quad's own crossing check judges. The top's
+# check does not look inside the quads, so no entry names their rst_n pins.
 
 # rst_n is asserted at once and released through the synchronizer of each domain.
 [[crossing]]
