@@ -52,3 +52,29 @@ pass over the FIFO macros, so each macro draws its 1.5 mW through the rails
 beside it, and the drop peaks at the macros. The flow's port buffering leaves
 ``rst_n`` out, so the pin meets the reset synchronizers directly. Neither is
 mended yet.
+
+Top
+---
+
+The top's run had not finished when this record was written. Of the checks
+it had reached, lock, size, design, bench, structure, antenna, equiv, rtl,
+coverage, lvs, grid, placement, power, macros, parasitics and corners passed.
+Crossings failed only on an entry that named the quads' ``rst_n`` pins, which
+the top's check does not look into, and the entry was removed. Two checks
+found real misses::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1040 ports meet logic with no buffer or pad between: rx_l00_data[0], ...
+    OPEN  slack        34 of 42 items passed
+            fail hold/func/SS: -0.088885 ns (at least 0), rx_l00_data[4] to u_quad0/rx_l0_data[4]; 1040 of 23003 endpoints miss
+            fail hold/func/FF: -0.066089 ns (at least 0), rx_l03_data[8] to u_quad0/rx_l3_data[8]; 1040 of 23003 endpoints miss
+            fail output_setup/shift/SS: -0.093522 ns (at least 0), rst_n to flit_valid
+            fail setup/shift/SS: -0.04134 ns (at least 0), rst_n to u_flit_path...g_spill.from_spill/D; 12 of 23007 endpoints miss
+
+The lane pins run straight to the quads' pins as short stubs that the flow
+leaves untouched, so there is neither a port buffer nor room for hold repair,
+and the quads' input hold at the receive clock is not met. In shift mode
+``rst_n`` reaches the functional resets through the test bypass, and its path
+to ``flit_valid`` and into the flit path is 41 to 94 ps too long against the
+shift budget. Routing, DRC, IR drop, clocks, the constraint checks and the
+gate-level simulation of the top had not reported.
