@@ -299,6 +299,28 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,198
      - ``top-route.rst``
+   * - 21:29
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +104.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 3,397
+     - ``quad-route.rst``
+   * - 21:36
+     - top
+     - final, GDS and views
+     - 588.8 x 125
+     - +40.9
+     - 0
+     - -66.4
+     - 3,266
+     - 0
+     - 39,142
+     - ``top-route.rst``
 
 The top's WNS includes the quads' ``rst_n`` pins, whose bound the quad's
 timing view misstates (``placement.rst``). From the clock tree on, the top's

@@ -103,5 +103,14 @@ trunk's end, the quads were 31 ps late, and one BUFx6f ahead of the strip's
 register tree brought them to 4 ps early. The trunk costs about 40 ps of
 latency over the stock tree, which only the on-chip derates see.
 
-Not settled: the spread of the top's register tree, whose latency from the trunk's end came out at 192 to
-213 ps in a scratch run and 299 to 321 ps in the run of the flow.
+After routing, in the last run of the RTL of 18:55 (``top-route.rst``),
+the quads' registers came out 9 to 20 ps after the strip's mean at SS and 14
+to 22 ps after it at FF, since the balance is made on estimated wires and
+the routed branch to the quads is slower than estimated. The strip's own
+registers spread over 50 ps at SS and 29 ps at FF, and the port registers
+lie up to 31 ps from the mean at SS. Sign-off's clock check passed on the
+routed top of 20:24, whose port registers lay up to 34 ps from the mean.
+
+Not settled: the balance is not made again on the routed wires, and the
+latency of the strip's register tree from the trunk's end varied from 192
+to 321 ps between runs on slightly different placements.

@@ -27,39 +27,40 @@ and on extracted wires after it.
      -
      - 53.4%
    * - clock tree and repair
-     - +78.7
+     - +101.2
      - +15.0
      -
      -
-     - 3,376
+     - 3,389
      - 55%
    * - global route and repair
-     - +88.4
-     - +13.0
+     - +100.2
+     - +12.9
      - 0
      -
-     - 3,383
+     - 3,396
      - 55%
    * - detailed route
-     - +103.7
-     - +3.4
+     - +104.2
+     - +4.7
      -
      - 0
-     - 3,383
+     - 3,396
      - 55%
    * - routed repair (ECO) and final
-     - +103.7
-     - +13.2
+     - +104.2
+     - +13.3
      -
      - 0
-     - 3,385
+     - 3,397
      - 55%
 
-Area counts the cells, taps and the four FIFO macros (917 um2). Hold repair
-added 982 buffers after the tree, most of them on scan links between
-neighbouring flops, which shift mode needs as well, 114 at global route and
-31 in the ECO stage. No pin breaks a slew or load limit at any stage. The
-read-address reserve of the respin holds with at least 188 ps.
+These are the figures of the last run, at 21:29. Area counts the cells,
+taps and the four FIFO macros (917 um2). Hold repair added 1,186 buffers
+after the tree, most of them on scan links between neighbouring flops, which
+shift mode needs as well, 112 at global route and 26 in the ECO stage. No pin
+breaks a slew or load limit at any stage. The read-address reserve of the
+respin holds with at least 234 ps.
 
 The spares are ten groups on a 25.4 x 24.3 um grid, each a tie cell, a scan
 flop on each clock and six or seven sets of twelve gates. They take
@@ -77,16 +78,16 @@ within 18.8 um of a group. The longest chain holds 208 flops with its spares.
      - FIFO macros against the mean at SS (ps)
    * - ``core_clk``
      - 549
-     - 131.5 to 140.5
-     - 8.9, 4.9
-     - 3.4
-     - +0.4 to +7.6
+     - 130.0 to 140.5
+     - 10.5, 5.8
+     - 4.2
+     - +0.4 to +7.4
    * - ``rx_clk``
      - 2,472
-     - 153.9 to 164.8
-     - 10.9, 10.3
-     - 5.6
-     - -17.3 to +31.4
+     - 153.4 to 163.8
+     - 10.4, 10.0
+     - 4.8
+     - -17.2 to +31.0
 
 Sign-off
 --------
@@ -102,7 +103,7 @@ functional logic. The clock tree stage now puts a BUFx4 between each port
 and the logic that it meets (39 ports), and leaves ports that reach a single
 register alone.
 
-On the quad of this run, sign-off took slack, electrical, clocks,
+On the quad of 20:17, sign-off took slack, electrical, clocks,
 placement, routing, antenna, grid, macros, DRC and LVS in 16.5 minutes, and
 every item of them passed but the rows of the pending list that the routed
 quad has made stale::
@@ -112,8 +113,12 @@ quad has made stale::
             fail pending/*: nothing fails under the pending row *:drc: remove the row
 
 Sign-off's setup came 1.8 ps better and its hold 0.5 ps worse than the
-flow's own figures. The spares are 2.56% of the final cell area. DRC ran on
-36 of the die's 78 windows, and its stock markers are not judged. Not run:
-function, logic, power, IR drop, parasitics, SDC and the project's own
-scripts. The routed quad is drawn in ``rxa_quad-route.png``
-(``flow/lib/picture.tcl`` on ``final.def``).
+flow's own figures, and the spares are 2.56% of that final cell area. DRC
+ran on 36 of the die's 78 windows, and its stock markers are not judged.
+
+In a later run the timing repairs took the buffer at ``rst_n`` out again and
+put a NAND2 straight on the port, so the port buffers and their port nets are
+now kept. On the quad of 21:29, slack and electrical passed every item
+(105.9 ps of setup, 12.8 ps of hold). Not run: function, logic, power, IR
+drop, parasitics, SDC and the project's own scripts. The routed quad is drawn
+in ``rxa_quad-route.png`` (``flow/lib/picture.tcl`` on ``final.def``).

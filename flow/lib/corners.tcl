@@ -24,6 +24,13 @@ proc block_libraries {corner} {
     return $libraries
 }
 
+# Leave scan_mode free of its case analysis. In shift mode it puts rst_n in
+# place of every reset synchronizer, and with it free the repairs see those
+# paths too, under the functional constraints.
+proc free_test_mode {} {
+    unset_case_analysis [get_ports scan_mode]
+}
+
 # Open a stage at both corners, with propagated clocks once the tree stands
 proc load_corners {stage {tree_built 1}} {
     define_corners {*}$::corners
@@ -35,6 +42,7 @@ proc load_corners {stage {tree_built 1}} {
     read_db $::build/$stage.odb
     set ::clock_tree_built $tree_built
     read_constraints
+    free_test_mode
     log_step "loaded $stage at [join $::corners { and }]"
 }
 

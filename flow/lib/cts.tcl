@@ -61,6 +61,7 @@ detailed_placement
 # Read the constraints again, so that the port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints
+free_test_mode
 source flow/$level/clock.tcl
 estimate_parasitics -placement
 
@@ -123,7 +124,8 @@ report_clock_tree $reports/cts.clock.txt
 
 # Put a buffer between each port and the logic that it meets. Inputs that
 # reach a single register or block pin need none, nor do outputs that load
-# only their driver.
+# only their driver. The buffers and the port nets are kept, or the timing
+# repairs take the buffers out again.
 set registers [dict create]
 foreach cell [all_registers -cells] {
     dict set registers [get_full_name $cell] 1
@@ -145,8 +147,10 @@ foreach port [all_inputs -no_clocks] {
     }
     if {$logic || [llength $loads] > 1} {
         set name [regsub -all {[^A-Za-z0-9]+} [get_name $port] _]
-        insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] \
-            -buffer_name port_${name}_buffer -net_name port_${name}_net
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] \
+            -buffer_name port_${name}_buffer -net_name port_${name}_net]
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects $port]
         incr port_buffers
     }
 }
@@ -154,19 +158,22 @@ foreach port [all_outputs] {
     set net [get_nets -quiet -of_objects $port]
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         set name [regsub -all {[^A-Za-z0-9]+} [get_name $port] _]
-        insert_buffer -buffer_cell $port_buffer -load_pins $port \
-            -buffer_name port_${name}_buffer -net_name port_${name}_net
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $port \
+            -buffer_name port_${name}_buffer -net_name port_${name}_net]
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects $port]
         incr port_buffers
     }
 }
 log_step "buffered $port_buffers ports that meet logic"
 
-# Repair slew and load. Case analysis holds the test controls constant, and
-# repair passes constant nets by, so their case analysis is lifted here and
-# the constraints are read once more after.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# Repair slew and load. Case analysis holds scan_en constant, and repair
+# passes constant nets by, so its case analysis is lifted here and the
+# constraints are read once more after.
+unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
+free_test_mode
 source flow/$level/clock.tcl
 estimate_parasitics -placement
 

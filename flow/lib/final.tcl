@@ -27,6 +27,9 @@ foreach net {VDD VSS} {
 }
 log_step "final: [route_violations $reports/final.drc.rpt] routing violations"
 
-# Write the database, DEF and netlist
+# Write the database, DEF and netlist, and the functional constraints as the
+# tree left them, with scan_mode held again
 save_stage final
 write_verilog $build/final.v
+read_constraints
+write_sdc $build/final.sdc

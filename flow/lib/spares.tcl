@@ -121,7 +121,7 @@ proc next_in_chain {net} {
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[string match scan_out* [$bterm getName]]} {
                 return [list $net $bterm]
             }
         }
