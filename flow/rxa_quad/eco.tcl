@@ -41,13 +41,14 @@ set spare_logic {
     BUFx2_ASAP7_75t_R    1
 }
 
-# Keep the read-address reserve in setup repairs. While it is on, 140 ps of
-# extra setup uncertainty on the read-address flops makes repair aim 20 ps
-# past the reserve on their paths. The fill flags get it too, because the
-# first change rebuilds their threshold. Off sets the constraints' 30 ps again.
+# Keep the read-address reserve in setup repairs. While it is on, 170 ps of
+# extra setup uncertainty on the read-address flops makes repair aim 50 ps
+# past the reserve on their paths, since routing took up to 27 ps of it from
+# a 20 ps aim. The fill flags get it too, because the first change rebuilds
+# their threshold. Off sets the constraints' 30 ps again.
 proc reserve_eco_slack {on} {
     set flops [get_pins {u_read.g_lane\[*\].u_read.raddr\[*\]*/CLK u_read.g_lane\[*\].u_read.fill_*/CLK}]
-    set_clock_uncertainty -setup [expr {$on ? 170.0 : 30.0}] $flops
+    set_clock_uncertainty -setup [expr {$on ? 200.0 : 30.0}] $flops
 }
 
 # Hold margin of the routed repair, for the sign-off extraction and for the

@@ -68,7 +68,17 @@ add_pdn_connect -grid quad_grid -layers {M1 M2}
 add_pdn_connect -grid quad_grid -layers {M2 M5}
 add_pdn_connect -grid quad_grid -layers {M5 M6}
 
-# Join the macros' M4 supply bars to the M5 straps that cross them
-define_pdn_grid -name fifo_grid -macro -cells fakeregfile_64x64 -halo $macro_halo -voltage_domains CORE
-add_pdn_connect -grid fifo_grid -layers {M4 M5}
+# Join the macros' M4 supply bars to M5 straps and the M6 straps above.
+# The core's M5 straps would cross a macro only once or twice a net, and the
+# drop along its thin M4 bars then exceeds the quad's IR share, so each macro
+# gets its own straps at half their pitch. The grid's halo stays inside the
+# cut rows, so that the rails beside the macro keep their vias up.
+foreach macro $macros {
+    set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$macro getName]]
+    set grid fifo_[$macro getName]
+    define_pdn_grid -name $grid -macro -instances [list $pattern] -halo 1.0 -voltage_domains CORE -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M5 -width 0.120 -spacing 1.080 -pitch 2.4 -offset 0.6
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 pdngen
