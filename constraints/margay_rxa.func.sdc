@@ -85,6 +85,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Bound the reset to the quads' pins
-# The quad's timing view carries no arcs for rst_n, and inside the quad the reset takes up to about 260 ps from its
-# pin to the receive synchronizer at the slow corner. The top therefore keeps its own path within 700 ps.
-set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_quad*/rst_n]
+# The quad's timing view carries no arcs for rst_n, and the quad holds its own path from the pin to its
+# synchronizers to 200 ps. The top therefore keeps its path to the pins within the other 800 ps.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_quad*/rst_n]

@@ -3,27 +3,55 @@
 # Estimate clock wires on M5, where the trunk along the strip will be routed
 set_wire_rc -clock -layer M5
 
-# Give the quads' reset pins a branch of their own. The core reset
-# synchronizer and the handshake gates beside the rst_n pin then sit on a
-# short net, while the branch to the quads crosses the strip. The stages after
-# placement source this file again and find the branch in place.
+# Give the quads' reset pins a branch of their own, which starts at the
+# rst_n pin and is fixed there. Left to the placer, the branch buffer sat
+# midway along the strip, and timing repair then strung 26 buffers on the
+# way to the farthest quad. The stages after placement source this file
+# again and find the branch in place.
+proc fix_beside_port {inst port} {
+    set block [ord::get_db_block]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        for {set x [expr {[$box xMin] + 4 * $site}]} {$x + $width <= [$box xMax]} {incr x $site} {
+            set free 1
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other isPlaced] && [$other_box xMin] < $x + $width && [$other_box xMax] > $x
+                    && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "no free site beside $port for [$inst getName]"
+}
 if {[llength [get_cells -quiet rst_n_quads*]] == 0} {
     set quad_resets [get_pins u_quad*/rst_n]
     set reset_branch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net rst_n -load_pins $quad_resets \
         -buffer_name rst_n_quads -net_name rst_n_quads]
     set_dont_touch $reset_branch
-    log_step "rst_n reaches [llength $quad_resets] quad pins through [get_full_name $reset_branch]"
+    set branch_inst [[ord::get_db_block] findInst [get_full_name $reset_branch]]
+    fix_beside_port $branch_inst rst_n
+    log_step "rst_n reaches [llength $quad_resets] quad pins through [get_full_name $reset_branch] at [$branch_inst getLocation]"
 }
 
 # Each flit buffer macro's clock pin takes 25 fF, more than its ICGx1 gate
 # drives within the clock slew limit, so a clock buffer stands beside the pin.
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-
-# Keep repair buffers off the lanes. Each lane port stands under its quad
-# pin, with no rows between them.
-foreach port [get_ports rx_l*] {
-    set_dont_touch [get_nets -of_objects $port]
-}
 
 # Trunk cells, and the longest wire between two of them
 set trunk_buffer  BUFx16f_ASAP7_75t_R

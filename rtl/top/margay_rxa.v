@@ -88,6 +88,18 @@ module margay_rxa (
         .rst_n      (core_rst_n)
     );
 
+    // A copy of the core reset synchronizer gates flit_valid beside its pin,
+    // since the one above stands at the west end with the configuration port.
+    wire flit_rst_n;
+
+    rxa_reset_sync u_flit_reset_sync (
+        .clk        (core_clk),
+        .arst_n     (rst_n),
+        .scan_mode  (scan_mode),
+        .test_rst_n (rst_n),
+        .rst_n      (flit_rst_n)
+    );
+
     // The top's own chains are stitched by the flow.
     assign scan_out[43:0] = 44'd0;
 
@@ -395,6 +407,6 @@ module margay_rxa (
     // next edge, and these ports must drop the moment rst_n falls.
     assign cfg_in_ready  = cfg_in_ready_raw & core_rst_n;
     assign cfg_out_valid = cfg_out_valid_raw & core_rst_n;
-    assign flit_valid    = path_flit_valid & core_rst_n;
+    assign flit_valid    = path_flit_valid & flit_rst_n;
 
 endmodule
