@@ -764,12 +764,24 @@ analysis on ``scan_mode`` cannot remove. The two forms agree, because the
 synchronizer output is low whenever ``rst_n`` is low.
 
 The quad's timing view carries no arcs on ``rst_n``, because in functional
-mode the pin only clears the reset synchronizers. The top bounds its own path
-from ``rst_n`` to the quads' pins at 700 ps instead, since inside the quad the
-reset takes up to about 260 ps to the receive synchronizer at the slow corner
-(placements of runs/timing-rtl.rst). The quads' ``rst_n`` pins hang on a
-buffer of their own, so the long branch across the strip does not load the
-top's synchronizer and the port gates beside the pin.
+mode the pin only clears the reset synchronizers. The period is therefore
+split between the levels. The quad holds its path from the pin to its
+synchronizers to 200 ps (143 ps in the routed quad at the slow corner), and
+the top bounds its own path from ``rst_n`` to the quads' pins at 800 ps. The
+quads' ``rst_n`` pins hang on a buffer of their own, fixed beside the
+``rst_n`` pin, so the long branch across the strip does not load the top's
+synchronizer and the port gates beside the pin.
+
+The flit stream's ``flit_valid`` is gated by a second core reset synchronizer
+that stands beside the north pins, because the path from the first one at the
+west end to the flit pins is longer than the 600 ps that the output budget
+leaves. The two synchronizers can release one cycle apart, which does no
+harm, because the output register holds no flit for many cycles after a
+reset.
+
+In scan shift, ``rst_n`` is a test input like the scan ports. The tester
+moves it only between shifts, so the shift constraints give it an input
+delay of 2 ns against ``core_clk`` and no crossing entry.
 
 Clock-domain crossings
 ----------------------
@@ -886,10 +898,11 @@ Floorplan
 Outline and partitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is 588.8 x 125 um (4.7:1), with its long edges against the PHY row
-and the link layer. The four quads stand in lane order on the south edge of
-the core, 1.08 um above the die edge, so each lane pin of the top sits
-straight under its quad's pin. The strip above them is 70 um high.
+The outline is 588.8 x 130.4 um (4.5:1), with its long edges against the PHY
+row and the link layer. The four quads stand in lane order on a band of rows
+along the south edge of the core, so each lane pin of the top sits straight
+under its quad's pin, with the lane's port buffer and hold delay between them.
+The strip above the quads is 70 um high.
 
 .. list-table::
    :header-rows: 1
@@ -898,21 +911,25 @@ straight under its quad's pin. The strip above them is 70 um high.
      - x (um)
      - y (um)
      - notes
+   * - lane band
+     - 1.08 to 587.72
+     - 1.08 to 6.48
+     - 20 rows, of which the 12 below the quads' halo hold cells
    * - ``u_quad0`` to ``u_quad3``
      - 21.08, 160.16, 299.24, 438.32, each 129.36 wide
-     - 1.08 to 51.84
+     - 6.48 to 57.24
      - 9.72 um channels between them and 20 um of core at both ends
    * - strip
      - 1.08 to 587.72
-     - 53.84 to 123.92
+     - 59.24 to 129.32
      - above the quads' 2 um halo
    * - flit buffer
-     - 107.52 to 481.28
-     - 74.88 to 102.88
+     - 107.50 to 481.26
+     - 80.15 to 108.15
      - 16 macros in 8 back-to-back pairs, centred in the strip
    * - configuration region
      - 1.08 to 61.08
-     - 53.84 to 123.92
+     - 59.24 to 129.32
      - configuration registers and the core reset synchronizer
 
 The width is four quads, three channels, the two ends and the core margins
@@ -921,9 +938,20 @@ widths come from global routes of the top (runs/top-strip.rst). With the
 quads at 122.16 um, a die of 526.8 um with 8 um channels overflowed by 3,196
 tracks, and one of 560.8 um with 10 um channels and 20 um at each end by 643.
 The channels are too narrow for rows once the 2 um halos are cut out, so they
-carry wires only. The height is the quad, its halo, the strip and the margins
-(1.08 + 50.76 + 2 + 70.08 + 1.08 = 125 um). The strip's height is derived
-under Wires across the strip's centre.
+carry wires only. The height is the lane band, the quad, its halo, the strip
+and the margins (1.08 + 5.4 + 50.76 + 2 + 70.08 + 1.08 = 130.4 um). The
+strip's height is derived under Wires across the strip's centre.
+
+The lane band exists because the quads' views ask for about 50 ps of hold
+delay at their lane pins at the fast corner. The quad counts its lane budget
+from the mean arrival of ``rx_clk`` at its registers, 89 ps behind its pin at
+the fast corner and 158 ps at the slow one, while the top's budget counts from
+the pin itself, since the top has no register of its own on the receive
+clocks. Each lane therefore needs a port
+buffer and two or three hold cells in the top, 1,040 lanes in all (some 4,000
+cells, about 900 um2), which the band's 12 rows hold at about 30% density.
+With the quads on the core's edge, as first placed, the top had no row for
+them and its lane inputs missed hold by 66 ps (runs/top-route.rst).
 
 The configuration region holds the configuration unit and the core reset
 synchronizer beside their pins, because the synchronizer's clear gates the
@@ -1090,8 +1118,11 @@ Power grid and IR drop
 
 The quads route signals on M1 to M6. Their grid has M1 and M2 rails under the
 cell rows, M5 straps (0.12 um wide at a 4.8 um pitch) and M6 straps (0.288 um
-at 5.4 um). The M6 straps are the quads' supply pins. The M4 supply bars of
-each FIFO macro join the M5 straps that cross it.
+at 5.4 um). The M6 straps are the quads' supply pins. Over each FIFO macro the
+M5 straps run at half that pitch, four of VDD and three of VSS, and join the
+macro's eighteen M4 supply bars of each net. With only the core's one or two
+straps of a net over a macro, the current ran along the 0.096 um bars and the
+quad dropped 1.32%, over its share (runs/signoff-first.rst).
 
 The top routes signals on M1 to M7. Over the strip it repeats the rails and
 the M5 and M6 straps of the quads, and joins the M4 bars of the buffer macros
@@ -1110,8 +1141,15 @@ the longer distances. Each macro counts at 1.5 mW (about 2.1 mA at 0.7 V, an
 estimate from the typical-only model). The flit buffer puts 24 mW of macros
 into the buffer band at the strip's centre under a grid of uniform pitch. The
 IR check of each level's sign-off run measures the drop with the activity of
-the workload run. The feed points on M9 that stand for the bumps are not
-chosen yet, so no drop has been measured.
+the workload run.
+
+The switch's bump map is not part of this block, so the top's analysis
+assumes one. Bumps of 16 um sit over the M9 straps in rows 32.4 um apart,
+which alternate between VDD and VSS, and 43.2 um apart along a row (every
+other strap of the net), so each rail has a bump every 43.2 x 64.8 um. Each
+bump feeds its strap at nine points along its 16 um. The points are written by
+``scripts/bump_sources.py`` into the top's sign-off settings. A chip team that
+places the block should run the analysis again with its own bumps.
 
 Clocks and timing
 -----------------
@@ -1232,7 +1270,7 @@ Each top port sees a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
      - input and output 500 ps
    * - top ``rst_n`` to the quads' ``rst_n`` pins
      -
-     - 700 ps inside the top
+     - 800 ps inside the top, 200 ps inside the quad
    * - quad ``rx_lN_data``, ``rx_lN_valid``
      - ``rx_clk``
      - input 400 ps (the top's 350 ps and 50 ps for the stub through the top)

@@ -226,7 +226,7 @@ if {$level eq "rxa_quad"} {
         "$count FIFO macros, [llength $wrong] with the read data south[first_few $wrong]"
 }
 
-# Check the partitions' row on the south edge of the top
+# Check the partitions' row on the band along the south edge of the top
 if {$level eq "margay_rxa"} {
     set quads {}
     foreach macro $macros {
@@ -240,8 +240,8 @@ if {$level eq "margay_rxa"} {
         lappend problems "order [lmap quad $quads {lindex $quad 0}]"
     }
     foreach quad $quads {
-        if {[um [expr {[lindex $quad 3] - [$core yMin]}]] > 1.0} {
-            lappend problems "[lindex $quad 0] [format %.1f [um [expr {[lindex $quad 3] - [$core yMin]}]]] um above the core's south edge"
+        if {abs([um [expr {[lindex $quad 3] - [$core yMin]}]] - $lane_band) > 1.0} {
+            lappend problems "[lindex $quad 0] [format %.1f [um [expr {[lindex $quad 3] - [$core yMin]}]]] um above the core's south edge, not on the $lane_band um band"
         }
     }
     for {set index 1} {$index < [llength $quads]} {incr index} {

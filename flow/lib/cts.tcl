@@ -123,16 +123,14 @@ if {[info procs balance_clock_trees] ne ""} {
 report_clock_tree $reports/cts.clock.txt
 
 # Put a buffer between each port and the logic that it meets. Inputs that
-# reach a single register or block pin need none, nor do outputs that load
-# only their driver. The buffers and the port nets are kept, or the timing
+# reach a single register need none, nor do outputs that load only their
+# driver. A block's pin counts as logic, since the block's own port buffer
+# lies beyond it. The buffers and the port nets are kept, or the timing
 # repairs take the buffers out again.
 set registers [dict create]
 foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set registers [string map {\\ ""} [$inst getName]] 1
+    if {![get_property $cell is_macro]} {
+        dict set registers [get_full_name $cell] 1
     }
 }
 set port_buffers 0

@@ -3,7 +3,7 @@
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-# Place the quads side by side on the south edge, in lane order
+# Place the quads side by side on the band of rows along the south edge, in lane order
 set quads [instances_of rxa_quad]
 if {[llength $quads] != 4} {
     error "expected 4 quads, found [llength $quads]"
@@ -14,7 +14,7 @@ set quad_height [expr {[$quad_master getHeight] / double($dbu)}]
 set quad 0
 foreach inst $quads {
     set x [expr {$core_x0 + $quad_inset + $quad * ($quad_width + $quad_gap)}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $lane_band}]] -orientation R0
     $inst setPlacementStatus FIRM
     log_step "quad $quad [$inst getName] at [$inst getLocation]"
     incr quad
@@ -28,7 +28,7 @@ foreach inst $quads {
 # west half and the odd ones in the east half, so that at x16 no quad word
 # crosses the strip's centre. The wires that do cross between the halves
 # pass at the middle, so the channel there is twice as wide.
-set strip_y0 [expr {$core_y0 + $quad_height + $macro_halo}]
+set strip_y0 [expr {$core_y0 + $lane_band + $quad_height + $macro_halo}]
 set macros [instances_of fakeregfile_64x64]
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
@@ -81,7 +81,7 @@ log_step "configuration region holds $members registers"
 cut_macro_rows $macro_halo $min_row_length
 place_taps $tap_distance $macro_halo
 
-# South edge: each lane pin straight under its quad pin, so that the stub is short
+# South edge: each lane pin straight under its quad pin, with its port buffer between them in the band
 proc quad_pin_x {inst pin} {
     set mterm [[$inst getMaster] findMTerm $pin]
     set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]

@@ -7,13 +7,19 @@ set block_libs [list $quad_dir/rxa_quad_SS.lib]
 
 # Outline: four 129.36 um quads with 9.72 um channels along the south edge,
 # and 20 um at each end, so 588.8 um wide. The strip above the quads is about
-# 72 um high, from the east-west wires that cross it, so the die is 125 um
-# high (4.7 to 1). A narrower strip of 527 um overflowed by 3,196 tracks.
+# 72 um high, from the east-west wires that cross it. A narrower strip of
+# 527 um overflowed by 3,196 tracks.
+# The quads stand on a band of rows along the south edge, which holds each
+# lane's port buffer and the hold delay that the quads' views ask for at
+# their lane pins (about 50 ps at the fast corner, a few cells a lane). Its
+# 20 rows leave 12 after the quads' halo, about 1,900 um2 for some 5,000
+# cells. The die is then 130.4 um high (4.5 to 1).
 set die_width    588.8
-set die_height   125.0
+set die_height   130.4
 set core_margin  1.08
 set quad_gap     9.72
 set quad_inset   20.0
+set lane_band    5.4
 
 # Width of the configuration unit's region at the strip's west end
 set config_width 60.0
