@@ -168,7 +168,7 @@ CORNERS      := SS TT FF
 QUAD_VIEWS   := $(QUAD_DIR)/$(QUAD).lef $(foreach corner,$(CORNERS),$(QUAD_DIR)/$(QUAD)_$(corner).lib)
 comma        := ,
 
-CI_STEPS := design-quad design-top mutants-quad mutants-top \
+CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad coverage-top \
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state
 
@@ -198,7 +198,8 @@ define ci_step
 endef
 
 quad_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(QUAD).toml
-top_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) signoff/$(TOP).toml
+# The top's checks in CI take the views of the placed quad
+top_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR) signoff/$(TOP).toml
 
 # Timing views of the quad at the other corners
 # Each corner has a session of its own, because with several corners loaded the fast view takes the slow
@@ -226,6 +227,13 @@ ci-mutants-quad:
 
 ci-mutants-top:
 	$(call ci_step,mutants-top,$(top_signoff) --only mutants --out $(CI_OUT)/$(TOP)-mutants)
+
+# Line and branch coverage of the bench, from RTL freeze on
+ci-coverage-quad:
+	$(call ci_step,coverage-quad,$(quad_signoff) --only coverage --out $(CI_OUT)/$(QUAD)-coverage)
+
+ci-coverage-top:
+	$(call ci_step,coverage-top,$(top_signoff) --only coverage --out $(CI_OUT)/$(TOP)-coverage)
 
 ci-bench:
 	$(call ci_step,bench,BUILD_DIR=$(BUILD)/bench tests/run_bench.sh)
@@ -348,6 +356,29 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 	$(KLAYOUT) -zz -r flow/lib/gds.py -rd design=$(TOP) -rd def_file=$(TOP_DIR)/final.def -rd out_file=$@ -rd tech=$(GDS_TECH) \
 	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)" -rd cell_gds="$(CELL_GDS)" \
 	    -rd block_gds="$(abspath $(QUAD_DIR)/final.gds)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+# Sign-off of every level
+#
+# Builds both levels to GDS and views, runs the sign-off command on the quad
+# and then on the top, whose levels check reads the quad's run, and then the
+# project's own checks. Each part runs even when one before it fails, and the
+# target fails if any did. A run that ends open (every miss listed in
+# signoff/pending) counts as run.
+
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+# Supply feed points of the top, under the bumps over its M9 straps
+signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl
+	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --out $@
+
+.PHONY: signoff
+signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml --out $(SIGNOFF_OUT)/$(QUAD) || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
+	    -D quad_report=$(SIGNOFF_OUT)/$(QUAD) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Own target checks
 #

@@ -79,12 +79,9 @@ dict for {clock numbers} $chains {
     set_output_delay {*}$outside($clock) -min 0 $scan_outputs
 }
 
-# Bound the reset
-# With scan_mode high, rst_n drives every functional reset in place of the synchronizers and is held inactive
-# while shifting. It still reaches the synchronizers and the port gates, so it keeps the functional bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# Bound the reset to the quads' pins
-# The quad's timing view carries no arcs for rst_n, so the top keeps the functional bound to the pins as well.
-set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_quad*/rst_n]
+# Constrain the reset as a test input
+# With scan_mode high, rst_n drives every functional reset in place of the synchronizers, and the tester moves it
+# only between shifts, in step with the scan clocks. It therefore takes the scan ports' budget against core_clk.
+# The quads' views carry no arcs for rst_n, and its wire to their pins is the one that the functional mode bounds.
+set_input_delay {*}$outside(core_clk) -max 2000 [get_ports rst_n]
+set_input_delay {*}$outside(core_clk) -min 0 [get_ports rst_n]

@@ -1,12 +1,15 @@
 # Margay-RXA top sign-off
 
-include = "signoff/margay_rxa.limits.toml"
+# The bumps are the supply feed points of the IR analysis
+include = ["signoff/margay_rxa.limits.toml", "signoff/margay_rxa.bumps.toml"]
 design = "designs/margay_rxa.json"
 
-# Where the quad's layout and views stand (-D quad=FOLDER for another build)
-# The build folders can be moved with -D quad=FOLDER -D top=FOLDER
+# Where the quad's layout and views stand. The build folders can be moved with -D quad=FOLDER -D top=FOLDER, and
+# -D quad_views=FOLDER takes the quad's views from another stage. The quad's whole run stands in quad_report.
 [vars]
 quad = "build/rxa_quad"
+quad_views = "build/rxa_quad/views"
+quad_report = "build/signoff/rxa_quad"
 top = "build/margay_rxa"
 
 [files]
@@ -29,12 +32,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-# The hardened quad, simulated as its RTL and timed by the views of its own layout
+# The hardened quad, simulated as its RTL and timed by the views of its routed layout
 [[macro]]
 name = "rxa_quad"
-lef = "$quad/rxa_quad.lef"
+lef = "$quad_views/rxa_quad.lef"
 gds = "$quad/final.gds"
-lib = { slow = "$quad/rxa_quad_SS.lib", typical = "$quad/rxa_quad_TT.lib", fast = "$quad/rxa_quad_FF.lib" }
+lib = { slow = "$quad_views/rxa_quad_SS.lib", typical = "$quad_views/rxa_quad_TT.lib", fast = "$quad_views/rxa_quad_FF.lib" }
+report = "$quad_report/report.json"
 
 # Port budgets in scan shift and at the scan ports
 # The functional budgets hold while shifting too, so that no port is left open. The tester gets a fifth of the
@@ -88,12 +92,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the block reset, released by rxa_reset_sync in each domain"
 
-# In scan shift, scan_mode drives every functional reset from rst_n, which the tester holds inactive.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode selects rst_n in place of the synchronizers, and the tester holds it high while shifting"
+# In scan shift, scan_mode drives every functional reset from rst_n, which the tester moves in step with the scan
+# clocks, so the shift constraints give it an input delay and it is no crossing there.
 
 # Scan flops, chains and ports are stitched after placement.
 [[inserted]]
