@@ -363,9 +363,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 # and then on the top, whose levels check reads the quad's run, and then the
 # project's own checks. Each part runs even when one before it fails, and the
 # target fails if any did. A run that ends open (every miss listed in
-# signoff/pending) counts as run.
+# signoff/pending) counts as run. SIGNOFF_RECORD=--record writes the runs'
+# figures to runs/signoff.csv.
 
-SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+SIGNOFF_RECORD ?=
 
 # Supply feed points of the top, under the bumps over its M9 straps
 signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl
@@ -374,8 +376,9 @@ signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl
 .PHONY: signoff
 signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml --out $(SIGNOFF_OUT)/$(QUAD) || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml \
+	    --out $(SIGNOFF_OUT)/$(QUAD) || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
 	    -D quad_report=$(SIGNOFF_OUT)/$(QUAD) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -486,7 +489,12 @@ own-b1-reserve:
 	$(call TIMING_ENV,$(QUAD)) LEVEL=$(QUAD) CORNER=SS OUT_DIR=$(OWN_OUT)/b1_reserve \
 	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/b1_reserve/b1_reserve.log scripts/b1_reserve.tcl
 
-# Overflow of the top's last global route
+# Overflow of a global route of the top's placement at the full track count
 own-strip-congestion:
-	python3 -B scripts/strip_congestion.py --report $(TOP_DIR)/reports/grt.congestion.rpt --before $(TOP_DIR)/cts.odb \
-	    --after $(TOP_DIR)/grt.odb
+	@mkdir -p $(OWN_OUT)/strip
+	rm -f $(OWN_OUT)/strip/congestion.rpt $(OWN_OUT)/strip/routed
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
+	    SDC=$(TOP_SDC) QUAD_DIR=$(QUAD_DIR)/views OUT_DIR=$(OWN_OUT)/strip \
+	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/strip/strip_route.log scripts/strip_route.tcl
+	python3 -B scripts/strip_congestion.py --report $(OWN_OUT)/strip/congestion.rpt --before $(TOP_DIR)/grt.odb \
+	    --after $(OWN_OUT)/strip/routed
