@@ -9,7 +9,7 @@ import time
 
 import netlist
 
-REPEATER = re.compile(r"(BUF|HB|INV)")
+REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"INV")
 SCAN_FLOP = re.compile(r"SDF")
 
