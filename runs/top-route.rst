@@ -73,9 +73,8 @@ Global route
 The strip is as full as the placement records found it. Against the tracks
 left after the quarter kept for detailed routing, the global route counts
 3,000 to 3,300 tracks of overflow, all of them on horizontal layers along the
-buffer pairs, and no gcell edge short of real tracks::
-
-    [INFO GRT-9010] 3005 gcell edges exceed the adjusted capacity by 3078 tracks; all have free tracks.
+buffer pairs, and no gcell edge short of real tracks (3,078 tracks over the
+adjusted capacity on 3,005 gcell edges, each with free tracks left).
 
 Detailed routing finished these routes with no marker in about a minute, so
 the strip's 125 um hold its wires. The overflow count is therefore no bar to

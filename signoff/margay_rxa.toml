@@ -72,6 +72,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The tester drives rst_n in step with the scan clocks while scan_mode is high
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]

@@ -79,6 +79,52 @@ proc route_violations {file} {
     return [regexp -all {violation type} $text]
 }
 
+# Clear the last few markers of a detailed route. Each round routes from
+# scratch every net of the cells within 2 um of a marker, macros aside,
+# because the router keeps the wires it has and can circle round one crowded
+# pin, as it did on the top at a configuration register.
+proc clear_route_markers {report stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {2 * $dbu}]
+    for {set round 1} {$round <= 3 && [route_violations $report] > 0} {incr round} {
+        if {[route_violations $report] > 50} {
+            log_step "$stage: too many markers to clear one by one"
+            break
+        }
+        set text [read [set channel [open $report]]][close $channel]
+        set boxes {}
+        foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int($value * $dbu)}}]
+        }
+        set nets {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set cell [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$cell xMax] >= $x0 - $margin && [$cell xMin] <= $x1 + $margin &&
+                    [$cell yMax] >= $y0 - $margin && [$cell yMin] <= $y1 + $margin} {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                            lappend nets $net
+                        }
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $nets]
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        log_step "$stage round $round: [route_violations $report] markers, [llength $nets] nets routed again"
+        detailed_route -output_drc $report -verbose 1
+    }
+}
+
 # Extract the routed wires and give them to the timer at each corner. The kit
 # has one set of extraction rules, so both corners read the same file.
 proc extract_corners {file} {

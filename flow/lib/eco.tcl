@@ -20,8 +20,12 @@ global_route -start_incremental
 
 # Size up the driver of each net that breaks a slew or load limit. On the
 # routed top, repair_design answered three such pins with 3,355 buffers
-# against crosstalk, so only the drivers change here.
+# against crosstalk, so only the drivers change here. The scan enable is
+# freed of its case analysis for the check, since its tree switches in
+# shift mode.
+unset_case_analysis [get_ports scan_en]
 with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set_case_analysis 0 [get_ports scan_en]
 set drivers {}
 foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -49,49 +53,8 @@ check_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
 
-# Clear the last few markers. Each round routes from scratch every net of the
-# cells within 2 um of a marker, macros aside, because the router keeps the wires it has
-# and can circle round one crowded pin, as it did on the top at a
-# configuration register.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {2 * $dbu}]
-for {set round 1} {$round <= 3 && [route_violations $reports/eco.drc.rpt] > 0} {incr round} {
-    if {[route_violations $reports/eco.drc.rpt] > 50} {
-        log_step "eco: too many markers to clear one by one"
-        break
-    }
-    set text [read [set channel [open $reports/eco.drc.rpt]]][close $channel]
-    set boxes {}
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {int($value * $dbu)}}]
-    }
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set cell [$inst getBBox]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$cell xMax] >= $x0 - $margin && [$cell xMin] <= $x1 + $margin &&
-                [$cell yMax] >= $y0 - $margin && [$cell yMin] <= $y1 + $margin} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-                        lappend nets $net
-                    }
-                }
-            }
-        }
-    }
-    set nets [lsort -unique $nets]
-    foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    log_step "eco round $round: [route_violations $reports/eco.drc.rpt] markers, [llength $nets] nets routed again"
-    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-}
+# Clear the last few markers
+clear_route_markers $reports/eco.drc.rpt eco
 check_antennas -report_file $reports/eco.antenna.rpt
 log_step "eco: [route_violations $reports/eco.drc.rpt] violations left"
 

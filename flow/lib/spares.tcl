@@ -90,7 +90,8 @@ for {set row 0} {$row < $rows} {incr row} {
 # Size the groups: one scan flop of each clock, then as many logic sets as
 # the share allows, some groups taking one set more. The share counts the
 # cell area at the end of the flow, which the clock trees and the repairs
-# make about a tenth larger than at placement.
+# make 10% larger than at placement in the quad and 12% in the top, whose
+# lane band takes some 2,000 hold cells after this stage.
 set clocks {}
 foreach chain $scan_chains {
     lappend clocks [lindex $chain 0]
@@ -107,7 +108,7 @@ set set_area 0.0
 foreach {name count} $spare_logic {
     set set_area [expr {$set_area + $count * [master_area $name]}]
 }
-set growth 1.10
+set growth 1.15
 set fixed_area [expr {[llength $clocks] * [master_area $spare_flop] + [master_area $spare_tie]}]
 set total_sets [expr {max([llength $points], \
     round(($spare_share * $cell_area * $growth - [llength $points] * $fixed_area) / $set_area))}]
