@@ -135,15 +135,15 @@ proc extract_corners {file} {
     }
 }
 
-# Repair setup, keeping the respin's slack reserve where the level has one
+# Repair setup, aiming past the constraints where the level asks for it
 proc repair_setup {args} {
-    set reserved [expr {[info procs reserve_eco_slack] ne ""}]
-    if {$reserved} {
-        reserve_eco_slack 1
+    set aimed [expr {[info procs aim_setup_repair] ne ""}]
+    if {$aimed} {
+        aim_setup_repair 1
     }
     repair_timing -setup {*}$args
-    if {$reserved} {
-        reserve_eco_slack 0
+    if {$aimed} {
+        aim_setup_repair 0
     }
 }
 

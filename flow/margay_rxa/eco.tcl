@@ -35,6 +35,22 @@ set spare_logic {
     BUFx2_ASAP7_75t_R    1
 }
 
+# Aim setup repairs 200 ps past the functional budget of the scan inputs of
+# the quads' receive-clock chains. The top times these ports from the quads'
+# pins, where its own view holds no register of the receive clocks, while flat
+# timing counts them from the mean arrival of the quads' registers, about
+# 160 ps later at SS. Without the aim the wire from the west pins to quad 3
+# met the top's timing and missed the flat timing by 117 ps.
+proc aim_setup_repair {on} {
+    foreach quad {0 1 2 3} {
+        set chains {}
+        for {set index 0} {$index < 12} {incr index} {
+            lappend chains "scan_in\[[expr {44 + 16 * $quad + $index}]\]"
+        }
+        set_input_delay -clock rxclk_q$quad -max [expr {$on ? 300 : 100}] [get_ports $chains]
+    }
+}
+
 # Hold margin of the routed repair. The top repairs only what fails, because
 # hold buffers in the full strip cost the router more than the margin gains.
 set routed_hold_margin 0.0

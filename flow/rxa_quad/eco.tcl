@@ -46,7 +46,7 @@ set spare_logic {
 # past the reserve on their paths, since routing took up to 27 ps of it from
 # a 20 ps aim. The fill flags get it too, because the first change rebuilds
 # their threshold. Off sets the constraints' 30 ps again.
-proc reserve_eco_slack {on} {
+proc aim_setup_repair {on} {
     set flops [get_pins {u_read.g_lane\[*\].u_read.raddr\[*\]*/CLK u_read.g_lane\[*\].u_read.fill_*/CLK}]
     set_clock_uncertainty -setup [expr {$on ? 200.0 : 30.0}] $flops
 }
