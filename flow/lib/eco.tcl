@@ -44,6 +44,36 @@ foreach name [lsort -unique $drivers] {
     }
 }
 log_step "eco: sized up $sized drivers of nets over a slew or load limit"
+
+# Buffer the nets that still break a slew limit, such as a scan enable branch
+# that runs from the strip to the spares in the lane band. Every other net is
+# held while repair_design runs, so that it adds no buffer elsewhere.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+with_output_to_variable text {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {$pin ne ""} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+set slow_nets [lsort -unique $slow_nets]
+if {[llength $slow_nets] > 0} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isDoNotTouch] && [string map {\\ ""} [$net getName]] ni $slow_nets} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin 30
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+log_step "eco: buffered [llength $slow_nets] nets still over a slew limit"
 if {[worst_slack -max] < 0} {
     repair_setup -setup_margin 0.0 -max_passes 4
 }
