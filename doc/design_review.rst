@@ -118,18 +118,19 @@ is missing.
        strip.
      - serious
      - The strip height is set from the count and from global routes
-       (outline 588.8 x 125 um, quads 129.36 x 50.76 um, a 70 um strip). The
+       (outline 588.8 x 130.4 um with the lane band, quads 129.36 x 50.76 um,
+       a 70 um strip). The
        even buffer macros stand in the west half and the odd ones in the
        east half, the pairs are spread with 30 um channels and 60 um at the
        middle, and each ``flit_data`` byte stands at the mean position of
        its two sources. The plan derives about 1,370 crossing wires for this
        arrangement.
      - runs/top-strip.rst (global routes of 16:25 to 17:15),
-       runs/top-groute.rst (17:52, 1,073 tracks of overflow) and
-       runs/timing-rtl.rst (18:28, 135 tracks). Still missing are a
-       detailed route of the top and a passing ``make own-strip-congestion``,
-       which fails because the global routes of 18:59 and 19:12 did not
-       finish (runs/own-checks.rst).
+       runs/top-groute.rst (17:52, 1,073 tracks of overflow),
+       runs/timing-rtl.rst (18:28, 135 tracks), the detailed routes of the
+       top with no router marker (runs/top-route.rst, runs/lane-band.rst),
+       and ``make own-strip-congestion``, which routes the placed top again
+       at the full track count and finds no overflow (runs/own-checks.rst).
    * - 9
      - The top held about 10,400 flops (3,750 um2), more than the 2,720 um2
        that the first estimate gave the whole top, and the flops beside the
@@ -155,19 +156,19 @@ is missing.
        skip-enable register, each lane against the registers of all four.
        The flow's setup repair holds it with extra uncertainty on these
        flops.
-     - ``make own-b1-reserve`` on the final quad (read-address flops
-       +272.8 ps at 19:14, runs/own-checks.rst), the read-address report of
-       every flow stage, and the per-lane slack of 17:52 and 18:19 in
-       runs/timing-rtl.rst.
+     - ``make own-b1-reserve`` on the final quad (every reserved path
+       +292.0 ps or more in the release run, runs/own-checks.rst), the
+       read-address report of every flow stage, and the per-lane slack of
+       17:52 and 18:19 in runs/timing-rtl.rst.
    * - 11
      - A non-zero bit offset needs the next raw word, which turned the first
        table's 21 cycles at x4 into 22, with no margin.
      - minor
      - The pipeline was cut again with the offset and the release loop
        counted, which gives 15, 17 and 21 cycles at x16, x8 and x4.
-     - Bench run ``test=latency`` (bit offsets 1 to 63, 15, 17 and 21
-       cycles) and bench run ``test=lock`` (lock at every offset in both
-       polarities).
+     - Bench run ``test=latency`` (bit offsets 1 to 63, at most 14, 16 and
+       20 cycles at 0 ppm and 21 at x4 and +300 ppm) and bench run
+       ``test=lock`` (lock at every offset in both polarities).
    * - 12
      - After release, one bit error in a SKP word of one lane made that lane
        keep the word as data, so it slipped by one word against the others
@@ -217,8 +218,8 @@ is missing.
        the synchronized write pointer to the D pin of each lane's fill-high
        flag, and the ECO is tried on the routed A0 database before the A0
        freeze.
-     - ``make own-b1-reserve`` checks these paths and fails at 19:14, with
-       113.3 ps in lane 0 and 119.5 ps in lane 3 (runs/own-checks.rst),
-       because the flow's repair holds the reserve on the read-address flops
-       only. The repair does not hold the fill-high flags yet, and no script
-       of the B1 changes exists to try on a routed database.
+     - ``make own-b1-reserve`` checks these paths. It failed at 19:14 with
+       113.3 ps in lane 0 and 119.5 ps in lane 3, and passes since the
+       flow's repair aims 50 ps past the reserve on the fill flags as well
+       (runs/lane-band.rst). No script of the B1 changes exists yet to try on
+       a routed database.

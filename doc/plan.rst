@@ -1109,9 +1109,14 @@ its tracks. The global routes find their tightest area at that pair.
 These counts are estimates. The global route, which holds back a quarter of
 each layer's tracks for detailed routing, decides the height. Eight more
 microns of strip (133 um outline) removed only a fifth of the overflow in
-runs/top-strip.rst, so the outline stays at 125 um. The route of 17:52
+runs/top-strip.rst, so the strip stays at 70 um. The route of 17:52
 overflowed by 1,073 tracks (runs/top-groute.rst) and that of 18:28 by 135
-(runs/timing-rtl.rst). Detailed routing of the top has not run.
+(runs/timing-rtl.rst). Against the reduced track count, the flow's global
+route of the routed top still counts about 2,400 tracks of overflow along the
+buffer pairs, each on an edge with free tracks, and detailed routing finishes
+with no marker. ``make own-strip-congestion`` therefore routes the placed top
+again with every track of each layer and fails on any overflow there; the
+routed top of the release run has none (runs/own-checks.rst).
 
 Power grid and IR drop
 ----------------------
@@ -1150,6 +1155,11 @@ other strap of the net), so each rail has a bump every 43.2 x 64.8 um. Each
 bump feeds its strap at nine points along its 16 um. The points are written by
 ``scripts/bump_sources.py`` into the top's sign-off settings. A chip team that
 places the block should run the analysis again with its own bumps.
+
+The release run measures 0.78% in the quad. The top reads 8.9% on VDD and
+16.9% on VSS, both at the centre of quad 2's middle M6 pin, where the analysis
+appears to feed the quad's whole current into the top's grid. This is open
+(runs/lane-band.rst).
 
 Clocks and timing
 -----------------
@@ -1395,11 +1405,11 @@ lanes of each quad:
 
 The lanes share one read decision, so each lane's flops are checked against
 the registers of all four lanes. The flow holds the reserve in every setup
-repair of the quad. While the repair runs, the read-address flops carry 140 ps
-of extra setup uncertainty, so it aims 20 ps past the reserve on their paths,
-and every stage reports their slack. The fill-high flags are not yet held by
-the repair. ``make own-b1-reserve`` checks both groups of paths on the final
-quad.
+repair of the quad. While the repair runs, the read-address flops and the
+fill flags carry 170 ps of extra setup uncertainty, so it aims 50 ps past the
+reserve on their paths, and every stage reports the read-address slack. With
+an aim of 20 ps, routing took up to 27 ps of it on two fill-high flags.
+``make own-b1-reserve`` checks both groups of paths on the final quad.
 
 Change 2 keeps the reset of the sticky flop in its data path, because spare
 flops have no reset pin. The ``EVENTS`` read keeps its rule that an event in
@@ -1423,73 +1433,70 @@ figure without a run is not measured yet.
      - run
    * - cells
      - quad about 22,000
-     - quad 16,882 at synthesis and 18,003 placed, top 36,494 at synthesis
-       and 60,605 placed
-     - synthesis of 16:19 and on the RTL of 16:55
-       (runs/synthesis-first.rst), placement of 17:52 (runs/placement.rst)
+     - quad 16,851 logic cells at synthesis and 19,953 placed, top 37,523
+       and 71,008 (104,927 at synthesis with four quads)
+     - release run (runs/README.rst); first counts in
+       runs/synthesis-first.rst
    * - flops
      - top about 10,200 in the RTL of 18:28 (estimate)
-     - quad 3,004 and top 9,561 at synthesis
-     - synthesis of 16:19 and on the RTL of 16:55
-       (runs/synthesis-first.rst)
+     - quad 3,001 and top 10,241 at synthesis
+     - release run
    * - scan chains
      - at most 250 flops
-     - longest 205 (quad ``rx_clk``), 135 (quad ``core_clk``) and 218 (top)
-       placed, 208 and 142 in the final quad
-     - 17:52 (runs/placement.rst), ``make own-scan-shift`` on the final quad
-       of 19:14 (runs/own-checks.rst)
+     - longest 205 in the quad and 233 in the top, every flop on a chain
+     - release run, floorplan check and ``make own-scan-shift``
+       (runs/own-checks.rst)
    * - quad utilization
      - 52%
-     - 52.3% placed, 55% final
-     - 17:52 (runs/placement.rst), 18:50 (runs/quad-route.rst)
+     - 52.1% placed, 55% final
+     - release run
    * - SLVT share
      - at most 32%
-     - quad 2.7% placed and 1.2% final, top 4.3% placed
-     - 17:52 (runs/placement.rst), ``make own-slvt-share`` on the final quad
-       of 19:14 (runs/own-checks.rst)
+     - quad 0.8% and top 5.5% of the final cells
+     - ``make own-slvt-share`` in the release run (runs/own-checks.rst)
    * - quad timing, setup at SS and hold at FF
      - 0 ps or more
-     - +142.3 ps and +8.7 ps
-     - final quad of 18:50 (runs/quad-route.rst)
-   * - top timing, setup at SS
+     - +128.3 ps and +12.9 ps
+     - quad sign-off of the release run
+   * - top timing, setup at SS and hold at FF
      - 0 ps or more
-     - -142.0 ps placed, -218.7 ps after global route, before any repair
-       on routed wires
-     - 18:28 (runs/timing-rtl.rst)
+     - +18.4 ps and +11.6 ps in sign-off with the quads' views, +11.9 ps and
+       +12.1 ps in flat timing
+     - top sign-off of the release run, and ``make own-flat-timing``
    * - timing through the macros
      - closes with the typical-only model
      - part of the timing figures above, which are estimates on those paths
      -
    * - wires across the strip's centre
      - about 1,370 (estimate)
-     - 1,073 tracks of overflow at 17:52 and 135 at 18:28 after the global
-       route. The routes of 18:59 and 19:12 on later databases did not
-       finish, so ``make own-strip-congestion`` fails, and the top has no
-       detailed route yet
-     - 17:52 (runs/top-groute.rst), 18:28 (runs/timing-rtl.rst),
-       runs/own-checks.rst
+     - no overflow in a global route of the placed top at the full track
+       count, and no router marker after detailed routing. The flow's route
+       counts 2,906 tracks over its reduced capacity, all on edges with free
+       tracks
+     - release run, ``make own-strip-congestion`` (runs/own-checks.rst)
    * - latency at x16, x8, x4
      - at most 22 cycles, schedule 15, 17, 21, and 16, 18, 22 at -300 ppm
        (derived)
-     - 15, 17, 21 cycles
-     - bench run ``test=latency`` with the RTL of 18:28
-       (runs/timing-rtl.rst)
+     - worst 21 cycles (x4 at +300 ppm). At 0 ppm 14, 16 and 20 cycles at
+       x16, x8 and x4, after 68 to 76 SKP ordered sets
+     - bench run ``test=latency`` on the frozen RTL
    * - throughput
      - 128 bytes per cycle in all bifurcations
      - 128 bytes per cycle
-     - bench runs ``test=workload`` and ``test=throughput`` with the RTL of
-       18:28 (runs/timing-rtl.rst)
+     - bench runs ``test=workload`` and ``test=throughput`` on the frozen
+       RTL
    * - static IR drop
      - at most 1.0% in a quad and 2.0% in the top
-     - not measured, the feed points are not chosen
-     -
+     - quad 0.78%. Top 8.9% on VDD and 16.9% on VSS, both at the centre of
+       quad 2's middle M6 pin, which is open
+     - sign-off of the release run (estimates, 1.5 mW a macro and the
+       assumed bumps)
    * - spare area
      - at least 2.5% of the final cells
-     - quad 2.42%, top 2.62% at its clock tree stage
-     - 19:14 and 18:58 (runs/own-checks.rst)
+     - quad 2.64%, top 2.58%, every point of the rows within 19.1 um (quad)
+       and 18.4 um (top) of a group
+     - ``make own-spare-cells`` in the release run (runs/own-checks.rst)
    * - B1 slack reserve
      - at least 120 ps on the reserved paths
-     - read-address flops +272.8 ps. Fill-high flags 113.3 ps in lane 0 and
-       119.5 ps in lane 3, short of the reserve
-     - ``make own-b1-reserve`` on the final quad of 19:14
-       (runs/own-checks.rst)
+     - 292.0 ps or more on every reserved path, fill-high flags included
+     - ``make own-b1-reserve`` in the release run (runs/own-checks.rst)

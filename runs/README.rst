@@ -321,12 +321,121 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,142
      - ``top-route.rst``
+   * - 22:05
+     - top
+     - global placement
+     - 588.8 x 130.4
+     - -327.9
+     - -500.3
+     -
+     -
+     -
+     -
+     - ``lane-band.rst``
+   * - 22:14
+     - top
+     - global placement
+     - 588.8 x 130.4
+     - +74.6
+     - 0
+     -
+     -
+     -
+     -
+     - ``lane-band.rst``
+   * - 22:21
+     - top
+     - final, GDS and views
+     - 588.8 x 130.4
+     - +9.5
+     - 0
+     - +10.8
+     - 2,401
+     - 0
+     - 39,500
+     - ``lane-band.rst``
+   * - 00:01
+     - quad
+     - global placement
+     - 129.36 x 50.76
+     - +101.5
+     - 0
+     -
+     -
+     -
+     -
+     - release run
+   * - 00:02
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +106.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,409
+     - release run, ``own-checks.rst``
+   * - 00:03
+     - top
+     - global placement
+     - 588.8 x 130.4
+     - +102.8
+     - 0
+     -
+     -
+     -
+     -
+     - release run
+   * - 00:05
+     - top
+     - clock tree
+     - 588.8 x 130.4
+     - -13.1
+     - -51.7
+     - +14.4
+     -
+     -
+     - 39,205
+     - release run
+   * - 00:06
+     - top
+     - global route
+     - 588.8 x 130.4
+     - -7.6
+     - -51.3
+     - +11.1
+     - 2,411
+     -
+     - 39,549
+     - release run
+   * - 00:09
+     - top
+     - final, GDS and views
+     - 588.8 x 130.4
+     - +9.4
+     - 0
+     - +12.1
+     - 2,411
+     - 0
+     - 39,550
+     - release run, ``own-checks.rst``
 
-The top's WNS includes the quads' ``rst_n`` pins, whose bound the quad's
-timing view misstates (``placement.rst``). From the clock tree on, the top's
-hold is that of the lane inputs at the quads' pins, which the constraints
-count from the receive clock pins (``top-route.rst``). The pictures are drawn by
-``make pictures`` from the last run and copied here:
-``rxa_quad-place.png`` (the quad's placement), ``margay_rxa-place.png`` (the
-top's cell density) and ``margay_rxa-congestion.png`` (the top's global-route
-overflow, yellow to red for one to six tracks over).
+Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
+quad's timing view misstates (``placement.rst``), and from the clock tree on
+its hold is that of the lane inputs at the quads' pins (``top-route.rst``).
+From 22:05 the quads stand on the lane band (``lane-band.rst``). The rows
+from 00:01 on 2026-12-21 are the release run, ``make signoff`` on a clean
+clone of commit 71b2e33. A first release run of commit 65d64e9 at 23:31 was
+stopped during the quad's sign-off, when flat timing of the same layout
+failed (``own-checks.rst``). Overflow counts tracks
+over the capacity that the flow's global route keeps after its 25% reserve;
+every such edge had free tracks.
+
+The pictures are drawn from the release run's DEF files by the scripts that
+``make pictures`` runs, and copied here: ``rxa_quad-place.png`` and
+``rxa_quad-route.png`` (the quad placed and routed), ``margay_rxa-place.png``
+and ``margay_rxa-routed.png`` (the top's cell density after placement and
+after the routed repair, with the lane band under the quads) and
+``margay_rxa-congestion.png`` (the overflow of the top's last global route
+against the reduced capacity, yellow to red for one to six tracks over).
