@@ -1157,9 +1157,11 @@ bump feeds its strap at nine points along its 16 um. The points are written by
 places the block should run the analysis again with its own bumps.
 
 The release run measures 0.78% in the quad. The top reads 8.9% on VDD and
-16.9% on VSS, both at the centre of quad 2's middle M6 pin, where the analysis
-appears to feed the quad's whole current into the top's grid. This is open
-(runs/lane-band.rst).
+16.9% on VSS, worst at the centre of quad 2. The block draws 260 mW on
+0.077 mm2, and the M9 straps under the bumps carry 9 to 13 mA each over runs
+of 20 um, at 0.25 ohm per um for a 1.6 um strap. The M8 and M9 straps, which
+carry only power, must grow wider, or the bumps denser over the quads. This
+is open (runs/lane-band.rst).
 
 Clocks and timing
 -----------------
@@ -1487,8 +1489,8 @@ figure without a run is not measured yet.
        RTL
    * - static IR drop
      - at most 1.0% in a quad and 2.0% in the top
-     - quad 0.78%. Top 8.9% on VDD and 16.9% on VSS, both at the centre of
-       quad 2's middle M6 pin, which is open
+     - quad 0.78%. Top 8.9% on VDD and 16.9% on VSS, worst at the centre of
+       quad 2, which is open
      - sign-off of the release run (estimates, 1.5 mW a macro and the
        assumed bumps)
    * - spare area

@@ -154,11 +154,19 @@ driver and stopped there. It now buffers the nets that sizing leaves over a
 limit, holding every other net, and the top rebuilt with that change passed
 the electrical and slack checks run alone (13 of 13 and 45 of 45 items).
 
-The worst IR node of each net is the centre point of quad 2's middle M6
-supply pin, for both nets. The quad draws about 51 mA, and the drops match
-that current entering the top's grid at that one point and running 2.4 um
-(VDD) and 4.0 um (VSS) along the 0.288 um strap to the nearest M7 strap of
-its net. Inside the quad the same current spreads over eighteen M6 straps,
-which its own run measures at 0.78%. Whether the analysis of the top feeds a
-hardened block at one point, or the top's M7 straps over the quads are too
-sparse, is the next thing to establish.
+The worst IR node of each net lies at the centre of quad 2. The analysis's
+current file shows where the drop builds up. The quad's current enters the
+node there from several M6 segments (6.4 mA at the centre point on VSS, so
+it is spread over the quad's pins), while the largest losses lie on the M9
+straps under the bumps, which carry 9 to 13 mA each over 20 um runs down to
+the M8 straps above the quads::
+
+    current    segment
+    1.29e-02   M9 (81.2,38.1) -> (81.2,58.3)
+    1.08e-02   M9 (383.6,38.1) -> (383.6,58.3)
+    9.99e-03   M9 (340.4,38.1) -> (340.4,58.3)
+
+A 1.6 um M9 strap has 0.25 ohm per um, so each such run loses 50 to 65 mV.
+The block draws 260 mW on 0.077 mm2 (3.4 W/mm2). The M8 and M9 straps carry
+only power and can grow several times wider, and bumps of both nets can
+stand over each quad. Neither has been tried yet.
