@@ -168,5 +168,9 @@ the M8 straps above the quads::
 
 A 1.6 um M9 strap has 0.25 ohm per um, so each such run loses 50 to 65 mV.
 The block draws 260 mW on 0.077 mm2 (3.4 W/mm2). The M8 and M9 straps carry
-only power and can grow several times wider, and bumps of both nets can
-stand over each quad. Neither has been tried yet.
+only power, but the technology allows them 2.0 um at most, so they can only
+stand closer. A trial build at 02:45, whose settings are not committed, put
+M8 and M9 straps of 2.0 um at a 5.4 um pitch and moved the bumps onto them.
+Its IR check read 2.08% on VDD (at a flit buffer macro) and passed VSS, but
+its detailed route left 260 router markers, so that grid is not taken as it
+stands.
