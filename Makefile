@@ -498,3 +498,6 @@ own-strip-congestion:
 	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/strip/strip_route.log scripts/strip_route.tcl
 	python3 -B scripts/strip_congestion.py --report $(OWN_OUT)/strip/congestion.rpt --before $(TOP_DIR)/grt.odb \
 	    --after $(OWN_OUT)/strip/routed
+
+# B1 respin: patched sources, metal-only ECO stages and their sign-off
+include eco/b1.mk

@@ -691,3 +691,127 @@ as well.
 ``q2t_valid``, ``q2t_skip`` and ``q2t_boundary`` lead the ``q2t_data`` that
 they describe by one cycle, so that the top can decode them before the word
 arrives.
+
+Revision B1
+-----------
+
+B1 is a metal-only respin of A0 with two changes. Every port, register
+address and reset value above stays as it is, and the ``ID`` register reads
+``32'h4D52_5841`` on both revisions. Where this section differs from the
+sections above, it applies to B1.
+
+SKP removal threshold
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane sets its fill flag (``q2t_fill_high``) when it holds more than 24
+words instead of more than 32. The fill is the synchronized write pointer
+minus the read pointer, and the flag is registered. A lane that holds 25
+words sets the flag, and a lane that holds 24 does not. The flag still acts
+for the whole link. When a lane of a released link is more than 24 words
+full, the link's reads remove a voted ordered-set word behind the head in the
+same cycle (``t2q_skip_en``), as A0 does above 32 words.
+
+The same flag drives the park timeout, so in B1 a parked lane of a waiting
+link is flushed when it passes 24 words, and only a lane that parked at 24
+words or fewer times out. With the receive clock faster than ``core_clk``,
+the lane FIFOs settle near 25 words instead of 33, so the backlog above the
+low-water mark that the latency bound excludes is at most 22 cycles. The skew between the lanes of a link may still be up to 16 words.
+
+The threshold of 24 words waits for the PHY supplier's SRIS ppm figure. The
+quad's change, this threshold and the release read below, is applied only
+once that figure confirms it.
+
+No removal in the release read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release read is the first read of a released link: the read on the
+``core_clk`` edge after the one at which each quad of the link samples
+``t2q_release`` high. It takes each lane's parked boundary word. In B1 the
+release read does not remove a second word, even when ``t2q_skip_en`` is high
+and the voted word behind the head is an ordered-set word. That word stays in
+every lane's FIFO as the new head, and the link's next read takes it as a
+cycle without data (``q2t_skip`` high, ``q2t_valid`` low). It is never
+delivered as flit data. If that next read again has ``t2q_skip_en`` high and
+a voted ordered-set word behind the head, that word goes with it, as in any
+other read.
+
+The top sends ``t2q_release``, ``t2q_read`` and ``t2q_skip_en`` to every
+quad of a link from one decision on the same edge, and each quad gives its
+four lanes one registered copy of the release. Every lane of the link
+therefore keeps the same word in the release read and removes it on the same
+later edge, and the quads' word flags agree.
+
+Every read after the release read removes ordered-set words as in A0.
+
+Flit lock lost in L0
+~~~~~~~~~~~~~~~~~~~~
+
+``EVENTS`` bit 8 becomes a sticky flag that records a loss of flit lock in
+L0. One flag covers all four links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ``8'h18``
+     - ``EVENTS``
+     - 8
+     - read, clear on read
+     - 0
+     - flit lock of a link dropped while that link's L0 bit was set
+   * -
+     -
+     - 31:9
+     - read
+     - 0
+     - reserved, reads 0
+
+The flag is set when ``st_flit_lock`` bit k falls while ``LINK_CFG`` bit
+8 + k is set, for any link k. The flag is set on the ``core_clk`` edge after
+the edge at which ``st_flit_lock`` bit k falls, from the L0 bit held between
+those two edges. Flit lock falls only when its link is flushed, so every
+cause in the flush list above sets the flag while the link holds flit lock
+and its L0 bit is set. A flush of a link that is waiting for release does not
+set it, and neither does a discarded flit.
+
+A read of ``EVENTS`` returns the flag and clears it, with the rule of the
+other ``EVENTS`` bits: a loss that sets the flag on the same edge as the
+read is not in that read's data, and the flag stays set for the next read.
+Nothing else clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the flag
+   * - ``rst_n`` low
+     - cleared, and 0 after reset
+   * - soft reset of quad q
+     - not cleared. Entering it flushes every link that contains quad q, so
+       the flag is set if such a link held flit lock with its L0 bit set.
+   * - flush of link k
+     - not cleared. Set if link k held flit lock with its L0 bit set.
+   * - ``LINK_CFG`` write that changes the bifurcation or reversal
+     - not cleared. The write's own L0 bits take effect before the flush
+       that it causes, so a write that also clears a link's L0 bit does not
+       set the flag for that link.
+
+One flag fits the single spare bit that A0 keeps in ``EVENTS`` and needs one
+spare flop and eleven gates. Flags per link would need four flops and
+read bits 9 to 11, which A0 does not provide. When the flag is set, you find
+the link from the flush counters in ``LINK_COUNT``\ k and from ``STATUS``.
+
+Telling B1 from A0
+~~~~~~~~~~~~~~~~~~
+
+No register names the revision. The ``ID`` register is a constant in the
+read logic, and B1 leaves it and every other reserved bit unchanged, so that
+A0 software and its register checks run on B1 as they are. On A0, ``EVENTS``
+bit 8 reads 0 at all times. Software written for B1 can therefore read and
+clear the flag on either revision, and on A0 it never sees a loss. The
+threshold change cannot be seen in a register.

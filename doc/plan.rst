@@ -1420,6 +1420,74 @@ at every stage that the tie cell of ``EVENTS`` bit 8 is still in place. B1
 brings the matching change to the interface specification, where ``EVENTS``
 bit 8 is now reserved.
 
+B1 respin
+---------
+
+B1 is built by a scripted ECO on the routed A0 databases of the quad and the
+top. The script connects spare cells near each change and routes the changed
+nets on metal and vias only. The quad is changed once, so all four instances
+take the change. The RTL of B1 is A0's with one patch applied to a copy, and
+``make b1-source`` builds that copy. The ECO netlist of each level must be
+equivalent to it, and both levels go through the whole sign-off again.
+
+The first change moves the fill flag of each lane from more than 32 words to
+more than 24 and keeps the early removal of an ordered-set word out of the
+release read. The compare is rebuilt from the kept fill bits. The release
+term gates the quad's skip decision once, ahead of its fan-out to the four
+lanes, so that every lane of a link keeps the same word. The second change
+adds the sticky flag in ``EVENTS`` bit 8. It takes the kept lock-loss pulses
+and L0 flags, and one spare flop holds it. The flop's output replaces the tie
+cell at the input of the read logic of bit 8, so the read path takes no gate.
+
+Each change is a script of its own on the routed database
+(``flow/rxa_quad/b1_eco.tcl`` and ``flow/margay_rxa/b1_eco.tcl``). It finds
+A0's cells by their register names and checks their kinds, takes the free
+spare of each kind nearest to the pins it joins, moves pins from net to net,
+and records every spare it takes and every net it touches in
+``reports/b1.eco.txt`` of the level's B1 build. ``flow/lib/metal_eco.tcl``
+then routes the touched nets again and writes the B1 database, netlist,
+parasitics and views, and ``scripts/eco_gates.py`` counts the spares of each
+change against the limit of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - function
+     - spare cells
+     - count
+   * - 1, quad
+     - fill compare of each lane, f6 or f5 or (f4 and f3 and (f2 or f1 or
+       f0)), on the kept fill bits. The AO32 that drives the flag in A0 keeps
+       its reset term and takes f4 and f3, f2 or f1 or f0, and f6 or f5 on its
+       other pins.
+     - per lane one AND2 and three OR2
+     - 16
+   * -
+     - release term: the AOI21 that forms the skip decision from the
+       inverted skip enable is anded with the inverted release register, and
+       its load moves to the new net
+     - one AND2
+     - 1
+   * - 2, top
+     - loss in L0 of any link, from the inverted lock-loss pulses and the L0
+       registers' inverted outputs
+     - six NOR2 and one NAND2
+     - 7
+   * -
+     - flag held until a read and cleared in reset (the reset term of the
+       events register), read in bit 8 in place of the tie
+     - one spare flop, two INV, one AOI21, one NOR2
+     - 5
+
+The spare flop of change 2 holds the flag itself, and an inverter gives it
+from the flop's inverted output to the read logic and the hold term.
+
+The A0 testbench passes all eleven runs on the B1 RTL. The lock and errors
+runs count a few more flushes, because the park timeout follows the same fill
+flag and now fires above 24 words. A twelfth run, ``respin``, is added to
+the testbench for the new behaviour.
+
 Measured figures
 ----------------
 

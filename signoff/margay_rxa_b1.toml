@@ -1,0 +1,136 @@
+# Margay-RXA top sign-off, revision B1
+
+# The bumps are the supply feed points of the IR analysis
+include = ["signoff/margay_rxa.limits.toml", "signoff/margay_rxa.bumps.toml"]
+design = "designs/margay_rxa_b1.json"
+
+# B1 is A0's routed top with the second respin change made on spare cells by a metal-only ECO, over the B1 quads.
+# The folders can be moved with -D a0=FOLDER -D b1=FOLDER -D quad=FOLDER, and the B1 quad's whole run stands in
+# quad_report.
+[vars]
+a0 = "build/margay_rxa"
+b1 = "build/b1/margay_rxa"
+quad = "build/b1/rxa_quad"
+quad_report = "build/signoff/rxa_quad_b1"
+macro_lib = "build/macro/fakeregfile_64x64.lib"
+
+[files]
+synth = "$b1/synth.v"
+def = "$b1/final.def"
+gds = "$b1/final.gds"
+
+# Only metal and vias from V0 up may differ from A0
+[frozen]
+start = "$a0/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the respin changes metal and vias only, and every change takes spare cells already placed in A0"
+
+# The ECO adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/margay_rxa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/margay_rxa.shift.sdc"]
+
+# The kit ships a model with other ports, so the project's own stands in. The timing view is the kit's without
+# its placeholder power tables (make builds it), because the specification fixes the power of each macro, which
+# the limits add to the view's own.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$macro_lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# The hardened quad, simulated as its RTL and timed by the views of its routed layout
+[[macro]]
+name = "rxa_quad"
+lef = "$quad/views/rxa_quad.lef"
+gds = "$quad/final.gds"
+lib = { slow = "$quad/views/rxa_quad_SS.lib", typical = "$quad/views/rxa_quad_TT.lib", fast = "$quad/views/rxa_quad_FF.lib" }
+report = "$quad_report/report.json"
+
+# Port budgets in scan shift and at the scan ports
+# The functional budgets hold while shifting too, so that no port is left open. The tester gets a fifth of the
+# shift period at the scan ports. In functional mode the chains carry nothing, and the scan ports get 100 ps so
+# that the wire along the strip fits the quads' own scan budgets.
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["flit_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The tester drives rst_n in step with the scan clocks while scan_mode is high
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+# Crossings
+# The receive clocks reach only the quads, whose own sign-off covers their crossings. The t2q_ and q2t_
+# signals are synchronous to core_clk on both sides and are no crossings.
+
+# Each quad releases rst_n through synchronizers of its own, which the quad's own crossing check judges. The top's
+# check does not look inside the quads, so no entry names their rst_n pins.
+
+# rst_n is asserted at once and released through the synchronizer of each domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset, released by rxa_reset_sync in each domain"
+
+# In scan shift, scan_mode drives every functional reset from rst_n, which the tester moves in step with the scan
+# clocks, so the shift constraints give it an input delay and it is no crossing there.
+
+# Scan flops, chains and ports are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
