@@ -197,9 +197,18 @@ define ci_step
 	fi
 endef
 
-quad_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(QUAD).toml
+# The register file's view for sign-off carries no power of its own, because the specification fixes each
+# macro's power, which sign-off adds to the view's. The kit's view has placeholder power tables.
+MACRO_LIB := $(BUILD)/macro/fakeregfile_64x64.lib
+
+$(MACRO_LIB): $(NLDM)/fakeregfile_64x64.lib scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	python3 -B scripts/macro_power_view.py $< --out $@
+
+quad_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD).toml
 # The top's checks in CI take the views of the placed quad
-top_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR) signoff/$(TOP).toml
+top_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR) \
+              signoff/$(TOP).toml
 
 # Timing views of the quad at the other corners
 # Each corner has a session of its own, because with several corners loaded the fast view takes the slow
@@ -216,23 +225,23 @@ $(QUAD_DIR)/$(QUAD)_FF.lib: $(QUAD_DIR)/abstract.sha | $(QUAD_DIR)/$(QUAD)_TT.li
 	$(PNR_RUN) -log $(@D)/abstract_FF.log flow/lib/abstract.tcl
 
 # Sources and bench
-ci-design-quad:
+ci-design-quad: $(MACRO_LIB)
 	$(call ci_step,design-quad,$(quad_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD))
 
-ci-design-top:
+ci-design-top: $(MACRO_LIB)
 	$(call ci_step,design-top,$(top_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP))
 
-ci-mutants-quad:
+ci-mutants-quad: $(MACRO_LIB)
 	$(call ci_step,mutants-quad,$(quad_signoff) --only mutants --out $(CI_OUT)/$(QUAD)-mutants)
 
-ci-mutants-top:
+ci-mutants-top: $(MACRO_LIB)
 	$(call ci_step,mutants-top,$(top_signoff) --only mutants --out $(CI_OUT)/$(TOP)-mutants)
 
 # Line and branch coverage of the bench, from RTL freeze on
-ci-coverage-quad:
+ci-coverage-quad: $(MACRO_LIB)
 	$(call ci_step,coverage-quad,$(quad_signoff) --only coverage --out $(CI_OUT)/$(QUAD)-coverage)
 
-ci-coverage-top:
+ci-coverage-top: $(MACRO_LIB)
 	$(call ci_step,coverage-top,$(top_signoff) --only coverage --out $(CI_OUT)/$(TOP)-coverage)
 
 ci-bench:
@@ -248,7 +257,7 @@ ci-quad-place:
 ci-quad-views: ci-quad-place
 	$(call ci_step,quad-views,$(MAKE) --no-print-directory quad-views)
 
-ci-early-quad: ci-quad-place
+ci-early-quad: ci-quad-place $(MACRO_LIB)
 	$(call ci_step,early-quad,$(quad_signoff) --early $(QUAD_DIR)/place.def --out $(CI_OUT)/$(QUAD)-early)
 
 ci-equiv-quad: ci-quad-place
@@ -265,7 +274,7 @@ ci-floorplan-quad: ci-quad-place
 ci-top-synth:
 	$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth)
 
-ci-early-top: ci-top-synth ci-quad-views
+ci-early-top: ci-top-synth ci-quad-views $(MACRO_LIB)
 	$(call ci_step,early-top,$(top_signoff) --early $(TOP_DIR)/synth.v --out $(CI_OUT)/$(TOP)-early)
 
 ci-top-place: ci-top-synth ci-quad-views
@@ -374,11 +383,12 @@ signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl
 	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --out $@
 
 .PHONY: signoff
-signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml
+signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml $(MACRO_LIB)
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D macro_lib=$(MACRO_LIB) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml \
 	    --out $(SIGNOFF_OUT)/$(QUAD) || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D macro_lib=$(MACRO_LIB) -D quad=$(QUAD_DIR) \
+	    -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
 	    -D quad_report=$(SIGNOFF_OUT)/$(QUAD) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

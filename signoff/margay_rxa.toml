@@ -8,6 +8,7 @@ design = "designs/margay_rxa.json"
 # -D quad_views=FOLDER takes the quad's views from another stage. The quad's whole run stands in quad_report.
 [vars]
 quad = "build/rxa_quad"
+macro_lib = "build/macro/fakeregfile_64x64.lib"
 quad_views = "build/rxa_quad/views"
 quad_report = "build/signoff/rxa_quad"
 top = "build/margay_rxa"
@@ -25,11 +26,13 @@ sdc = ["constraints/margay_rxa.func.sdc"]
 name = "shift"
 sdc = ["constraints/margay_rxa.shift.sdc"]
 
-# The kit ships a model with other ports, so the project's own stands in.
+# The kit ships a model with other ports, so the project's own stands in. The timing view is the kit's without
+# its placeholder power tables (make builds it), because the specification fixes the power of each macro, which
+# the limits add to the view's own.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "$macro_lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # The hardened quad, simulated as its RTL and timed by the views of its routed layout

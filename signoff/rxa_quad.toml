@@ -6,6 +6,7 @@ design = "designs/rxa_quad.json"
 # The build folder can be moved with -D quad=FOLDER
 [vars]
 quad = "build/rxa_quad"
+macro_lib = "build/macro/fakeregfile_64x64.lib"
 
 [files]
 synth = "$quad/synth.v"
@@ -20,11 +21,13 @@ sdc = ["constraints/rxa_quad.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxa_quad.shift.sdc"]
 
-# The kit ships a model with other ports, so the project's own stands in.
+# The kit ships a model with other ports, so the project's own stands in. The timing view is the kit's without
+# its placeholder power tables (make builds it), because the specification fixes the power of each macro, which
+# the limits add to the view's own.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "$macro_lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # Port budgets
