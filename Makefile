@@ -378,9 +378,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_RECORD ?=
 
-# Supply feed points of the top, under the bumps over its M9 straps
-signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl
-	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --out $@
+# Supply feed points of the top under the chip's bump array, at the alignment
+# of the array to the block that gives the largest drop (runs/supply-grid.rst)
+BUMP_OFFSET ?= 20 20
+
+signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl
+	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --floorplan flow/$(TOP)/floorplan.tcl \
+	    --offset-x $(word 1,$(BUMP_OFFSET)) --offset-y $(word 2,$(BUMP_OFFSET)) --out $@
 
 .PHONY: signoff
 signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml $(MACRO_LIB)

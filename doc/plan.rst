@@ -1133,35 +1133,59 @@ The top routes signals on M1 to M7. Over the strip it repeats the rails and
 the M5 and M6 straps of the quads, and joins the M4 bars of the buffer macros
 to its M5 straps. M7 straps (0.544 um at 12.8 um) cross the whole die, so
 they run over the quads and reach the quads' M6 pins through V6. M8 and M9
-straps (1.6 um at 21.6 um) form the grid proper, and the M9 straps are the
-block's supply pins. The V6 and V8 arrays are cut at pitches of 0.078 and
-0.114 um, which keeps them at the spacing of the rule deck.
+straps form the grid proper. They are 2.0 um wide, the widest the layers
+allow, and one of each net stands every 6.0 um, because wires of 1.0 um and
+wider need 1.0 um of spacing. The V6 and V8 arrays are cut at pitches of
+0.078 and 0.114 um, which keeps them at the spacing of the rule deck.
 
 Static IR drop may be at most 3% per rail from the bumps to any cell. The drop
 inside a quad adds to the drop in the top above it, so the limit is shared
 between the levels. A quad may drop 1.0% from its M6 pins to its cells, and the
 top 2.0% from the bumps to the quads' pins and to the strip's cells. The top
 takes the larger share because it carries the current of the whole block over
-the longer distances. Each macro counts at 1.5 mW (about 2.1 mA at 0.7 V, an
-estimate from the typical-only model). The flit buffer puts 24 mW of macros
-into the buffer band at the strip's centre under a grid of uniform pitch. The
-IR check of each level's sign-off run measures the drop with the activity of
-the workload run.
+the longer distances. The IR check of each level's sign-off run measures the
+drop with the activity of the workload run.
 
-The switch's bump map is not part of this block, so the top's analysis
-assumes one. Bumps of 16 um sit over the M9 straps in rows 32.4 um apart,
-which alternate between VDD and VSS, and 43.2 um apart along a row (every
-other strap of the net), so each rail has a bump every 43.2 x 64.8 um. Each
-bump feeds its strap at nine points along its 16 um. The points are written by
-``scripts/bump_sources.py`` into the top's sign-off settings. A chip team that
-places the block should run the analysis again with its own bumps.
+Each macro counts at the specification's 1.5 mW (about 2.1 mA at 0.7 V). The
+kit's register file view also carries placeholder power tables of 1.345 pJ a
+clock edge and 129 uW of leakage, which sign-off would add to the 1.5 mW: a
+FIFO macro, clocked on both ports every cycle, then counted 6.9 mW, and the
+four quads drew 36.1 mW each, 27.4 mW of it in their macros. The view that the
+sign-off runs read is therefore the kit's without its power groups. Make
+builds it with ``scripts/macro_power_view.py``, and its timing is unchanged.
 
-The release run measures 0.78% in the quad. The top reads 8.9% on VDD and
-16.9% on VSS, worst at the centre of quad 2. The block draws 260 mW on
-0.077 mm2, and the M9 straps under the bumps carry 9 to 13 mA each over runs
-of 20 um, at 0.25 ohm per um for a 1.6 um strap. The M8 and M9 straps, which
-carry only power, must grow wider, or the bumps denser over the quads. This
-is open (runs/lane-band.rst).
+Supply contract
+~~~~~~~~~~~~~~~
+
+The block's supply pins are its M9 straps, VDD and VSS, which run the full
+height of the block and alternate, one of each net every 6.0 um. The first
+VDD strap starts 1.0 um inside the core's west edge, and each VSS strap lies
+3.0 um east of a VDD strap.
+
+On the switch die the block sits in the core, under the die's flip-chip
+array of supply bumps, and the kit's metal stack ends at M9, so the chip feeds
+the block straight from the bumps. The analysis takes supply bumps with 16 um
+pads in a square array at a 40 um pitch, VDD and VSS alternating in both
+directions, as is usual for core supply bumps. Each pad joins, through the pad
+layer, every M9 strap of its own net that runs under it, at points 2 um apart
+along each strap. ``scripts/bump_sources.py`` writes these feed points into
+the top's sign-off settings.
+
+The nine instances of the block sit at different offsets to the bump array,
+so the block must meet its share at any alignment. The analysis was run with
+the array shifted by 0 and 20 um (half the pitch) in x and in y. A shift of
+40 um exchanges the nets, so with both nets these four runs cover every
+alignment on a 20 um grid. Sign-off runs at the worst of them
+(runs/supply-grid.rst).
+
+The analysis draws each quad's current at the quad's centre, from the M6
+pin under it. The M7 straps over the quads therefore stand at half the
+strip's pitch, one of each net every 6.4 um, so that both nets have a strap
+within 1.6 um of that point (runs/supply-grid.rst).
+
+The worst alignment measured so far reads 1.23% on VDD and 1.94% on VSS
+before that change, at 130 mW, against the top's 2.0%. The release run's
+figures are in the targets table of the README.
 
 Clocks and timing
 -----------------

@@ -1,75 +1,112 @@
 #!/usr/bin/env python3
-"""Supply feed points of the top under its bumps."""
+"""Supply feed points of the top under the chip's bump array."""
 
 import argparse
+import math
 import re
 
-# M9 straps of the top grid (flow/margay_rxa/floorplan.tcl): 1.6 um wide,
-# VDD centred at the core's edge plus 4.0 um, VSS 10.8 um east of it, each
-# net every 21.6 um, running the core's height
-CORE_X0 = 1.08
-CORE_Y0 = 1.08
-STRAP_OFFSET = 4.0
-STRAP_PITCH = 21.6
-NET_SHIFT = 10.8
+# Supply contract (doc/plan.rst, power grid): the chip's supply bumps stand in a
+# square array at a 40 um pitch, VDD and VSS alternating in both directions.
+# Each 16 um pad joins every M9 strap of its own net that runs under it.
+BUMP_PITCH = 40.0
+BUMP_PAD = 16.0
 
 
-def bump_rows(die_width, die_height, pitch_x, pitch_y, pad):
-    """Yield (net, x, y) for each bump: rows alternate between the nets."""
-    rows = int(round((die_height - 2 * CORE_Y0) / pitch_y))
-    step_y = (die_height - 2 * CORE_Y0) / rows
-    for row in range(rows):
-        net = "VDD" if row % 2 == 0 else "VSS"
-        y = CORE_Y0 + (row + 0.5) * step_y
-        x = CORE_X0 + STRAP_OFFSET + (0.0 if net == "VDD" else NET_SHIFT + STRAP_PITCH)
-        while x + pad / 2 <= die_width - CORE_X0:
-            yield net, x, y
-            x += pitch_x
+def m9_straps(floorplan):
+    """Return the M9 strap settings of the top grid as floats."""
+    text = open(floorplan).read()
+    match = re.search(r"^add_pdn_stripe -grid top_grid -layer M9 (.*)$", text, re.MULTILINE)
+    if not match:
+        raise SystemExit(f"bump_sources: no M9 straps in {floorplan}")
+    options = dict(re.findall(r"-(\w+) ([0-9.]+)", match.group(1)))
+    for name in ("width", "spacing", "pitch", "offset"):
+        if name not in options:
+            raise SystemExit(f"bump_sources: the M9 straps in {floorplan} have no -{name}")
+    return {name: float(value) for name, value in options.items()}
+
+
+def strap_centres(net, straps, core_x0, core_x1):
+    """Yield the centre of each M9 strap of a net; VDD comes first in each pitch."""
+    shift = 0.0 if net == "VDD" else straps["width"] + straps["spacing"]
+    x = core_x0 + straps["offset"] + shift + straps["width"] / 2
+    while x + straps["width"] / 2 <= core_x1:
+        yield x
+        x += straps["pitch"]
+
+
+def bumps(die_width, die_height, offset_x, offset_y):
+    """Yield (net, x, y) for each bump whose centre lies on the die."""
+    first_i = math.ceil(-offset_x / BUMP_PITCH)
+    first_j = math.ceil(-offset_y / BUMP_PITCH)
+    j = first_j
+    while offset_y + j * BUMP_PITCH <= die_height:
+        i = first_i
+        while offset_x + i * BUMP_PITCH <= die_width:
+            net = "VDD" if (i + j) % 2 == 0 else "VSS"
+            yield net, offset_x + i * BUMP_PITCH, offset_y + j * BUMP_PITCH
+            i += 1
+        j += 1
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="the top's flow settings, which give the die")
-    parser.add_argument("--pitch-x", type=float, default=2 * STRAP_PITCH)
-    parser.add_argument("--pitch-y", type=float, default=32.4)
-    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um")
+    parser.add_argument("--floorplan", required=True, help="the top's floorplan script, which gives the M9 straps")
+    parser.add_argument("--offset-x", type=float, default=0.0, help="x of a VDD bump's centre from the die's origin")
+    parser.add_argument("--offset-y", type=float, default=0.0, help="y of that bump's centre")
     parser.add_argument("--step", type=float, default=2.0, help="feed point spacing along a strap in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # Read the die from the flow settings
+    # Read the die and core from the flow settings
     settings = open(arguments.setup).read()
     die = {}
-    for name in ("die_width", "die_height"):
+    for name in ("die_width", "die_height", "core_margin"):
         match = re.search(rf"^set {name}\s+([0-9.]+)", settings, re.MULTILINE)
         if not match:
             raise SystemExit(f"bump_sources: no {name} in {arguments.setup}")
         die[name] = float(match.group(1))
+    core_x0 = core_y0 = die["core_margin"]
+    core_x1 = die["die_width"] - die["core_margin"]
+    core_y1 = die["die_height"] - die["core_margin"]
+    straps = m9_straps(arguments.floorplan)
+    print(f"bump_sources: M9 straps {straps['width']:g} um wide at a {straps['pitch']:g} um pitch, "
+          f"bump array offset ({arguments.offset_x:g}, {arguments.offset_y:g}) um")
 
-    # Place feed points along the strap under each pad
+    # Place feed points along each strap of the bump's net under its pad
     sources = {"VDD": [], "VSS": []}
-    bumps = {"VDD": 0, "VSS": 0}
-    for net, x, y in bump_rows(die["die_width"], die["die_height"], arguments.pitch_x,
-                               arguments.pitch_y, arguments.pad):
-        bumps[net] += 1
-        points = int(arguments.pad / arguments.step) + 1
-        for index in range(points):
-            point_y = y - arguments.pad / 2 + index * arguments.step
-            sources[net].append(f'["M9", {x:.3f}, {point_y:.3f}]')
+    count = {"VDD": 0, "VSS": 0}
+    half = BUMP_PAD / 2
+    for net, x, y in bumps(die["die_width"], die["die_height"], arguments.offset_x, arguments.offset_y):
+        points = []
+        for strap_x in strap_centres(net, straps, core_x0, core_x1):
+            if abs(strap_x - x) > half:
+                continue
+            point_y = y - half
+            while point_y <= y + half + 1e-6:
+                if core_y0 <= point_y <= core_y1:
+                    points.append(f'["M9", {strap_x:.3f}, {point_y:.3f}]')
+                point_y += arguments.step
+        if points:
+            count[net] += 1
+            sources[net].extend(points)
+    for net in ("VDD", "VSS"):
+        if not sources[net]:
+            raise SystemExit(f"bump_sources: no {net} bump reaches a strap")
 
     # Write the sign-off settings
     with open(arguments.out, "w") as out:
-        out.write("# Margay-RXA top supply feed points, one per bump\n")
-        out.write("# Generated by scripts/bump_sources.py; edit that script, not this file.\n")
-        out.write(f"# {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {arguments.pad:g} um, "
-                  f"{arguments.pitch_x:g} um apart along a row, rows {arguments.pitch_y:g} um apart "
-                  "and alternating between the nets\n\n")
+        out.write("# Margay-RXA top supply feed points under the chip's bumps\n")
+        out.write("# Generated by scripts/bump_sources.py from the flow settings; edit that script or the\n")
+        out.write("# Makefile's alignment, not this file.\n")
+        out.write(f"# {count['VDD']} VDD and {count['VSS']} VSS bumps of {BUMP_PAD:g} um in a {BUMP_PITCH:g} um "
+                  f"array, nets alternating, a VDD bump at ({arguments.offset_x:g}, {arguments.offset_y:g}) um\n\n")
         out.write("[power]\n")
         for net in ("VDD", "VSS"):
             out.write(f"sources.{net} = [\n")
             out.write("".join(f"    {point},\n" for point in sources[net]))
             out.write("]\n")
-    print(f"bump_sources: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
+    print(f"bump_sources: {count['VDD']} VDD and {count['VSS']} VSS bumps, "
           f"{len(sources['VDD']) + len(sources['VSS'])} feed points, written to {arguments.out}")
 
 

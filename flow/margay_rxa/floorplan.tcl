@@ -178,6 +178,8 @@ spread_pins $west west $strip_y0 [expr {$core_y1 - 1.0}]
 # and M6. M7 straps cross everything and reach the quads' M6 pins, and the
 # grid proper is on M8 and M9, whose M9 straps are the block's supply pins.
 # The cut pitches keep the V6 and V8 arrays at the spacing of the rule deck.
+# M8 and M9 straps are 2.0 um wide, the widest the layers allow, and wires
+# of 1.0 um and more need 1.0 um of spacing, which sets the 6.0 um pitch.
 connect_supplies
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
@@ -185,8 +187,8 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.120 -spacing 2.280 -pitch 4.8 -offset 1.2
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 2.0
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top_grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
@@ -194,9 +196,12 @@ add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the quads' M6 pins from the M7 straps
+# Reach the quads' M6 pins from M7 straps of each net every 6.4 um. The
+# analysis draws each quad's current at its centre, and at the strip's pitch
+# of 12.8 um the nearest VSS strap stood 5.1 um from it along the 0.288 um M6
+# pin, against 1.3 um for VDD, which made VSS drop 1.6 times as much.
 define_pdn_grid -name quad_grid -macro -cells rxa_quad -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid quad_grid -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 2.0
+add_pdn_stripe -grid quad_grid -layer M7 -width 0.544 -spacing 2.656 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid quad_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid quad_grid -layers {M7 M8}
 
