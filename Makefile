@@ -318,7 +318,6 @@ quad-gds: $(QUAD_DIR)/final.gds
 top-gds: $(TOP_DIR)/final.gds
 quad-handoff: quad-gds quad-final-views
 top-handoff: top-gds top-final-views
-handoff: quad-handoff top-handoff
 
 # One layout stage: level, stage, stage before
 define layout_stage
@@ -515,3 +514,10 @@ own-strip-congestion:
 
 # B1 respin: patched sources, metal-only ECO stages and their sign-off
 include eco/b1.mk
+
+# Hand-off views of A0 and B1, each revision into a folder of its own
+include flow/handoff.mk
+
+handoff: quad-handoff top-handoff b1
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)

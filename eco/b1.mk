@@ -46,7 +46,8 @@ B1_QUAD_VIEWS := $(B1_QUAD_DIR)/views/$(QUAD).lef $(foreach corner,$(VIEW_CORNER
 .PHONY: b1-quad b1-top b1
 
 b1-quad: $(B1_QUAD_DIR)/final.gds $(B1_QUAD_VIEWS) $(B1_QUAD_DIR)/synth.v
-b1-top: $(B1_TOP_DIR)/final.gds $(B1_TOP_DIR)/synth.v
+b1-top: $(B1_TOP_DIR)/final.gds $(B1_TOP_DIR)/synth.v $(B1_TOP_DIR)/views/$(TOP).lef \
+        $(foreach corner,$(VIEW_CORNERS),$(B1_TOP_DIR)/views/$(TOP)_$(corner).lib)
 b1: b1-quad b1-top
 
 # Synthesis of the patched RTL, with A0's settings
