@@ -379,7 +379,7 @@ SIGNOFF_RECORD ?=
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
-BUMP_OFFSET ?= 20 20
+BUMP_OFFSET ?= 20 0
 
 signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl
 	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --floorplan flow/$(TOP)/floorplan.tcl \

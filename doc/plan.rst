@@ -1159,8 +1159,8 @@ Supply contract
 
 The block's supply pins are its M9 straps, VDD and VSS, which run the full
 height of the block and alternate, one of each net every 6.0 um. The first
-VDD strap starts 1.0 um inside the core's west edge, and each VSS strap lies
-3.0 um east of a VDD strap.
+VDD strap is centred 1.0 um inside the core's west edge (x = 2.08 um), and
+each VSS strap is centred 3.0 um east of a VDD strap.
 
 On the switch die the block sits in the core, under the die's flip-chip
 array of supply bumps, and the kit's metal stack ends at M9, so the chip feeds

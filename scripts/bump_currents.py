@@ -7,6 +7,8 @@ import re
 import sys
 
 BUMP_PAD = 16.0
+# Sign-off feeds each point over the strap's width and 2 um along it
+REACH = 1.0 + 1e-6
 
 
 def read_sources(path):
@@ -31,11 +33,22 @@ def group_bumps(points):
     for x, y in sorted(points, key=lambda point: (point[1], point[0])):
         for bump in bumps:
             if abs(bump["x0"] - x) <= BUMP_PAD and abs(bump["y0"] - y) <= BUMP_PAD:
-                bump["points"].add((round(x, 3), round(y, 3)))
+                bump["points"].append((x, y))
                 break
         else:
-            bumps.append({"x0": x, "y0": y, "points": {(round(x, 3), round(y, 3))}})
+            bumps.append({"x0": x, "y0": y, "points": [(x, y)]})
     return bumps
+
+
+def owner_of(bumps, x, y):
+    """Return the bump whose feed area holds a node: within a strap's half width and half a step of a point."""
+    for index, bump in enumerate(bumps):
+        if abs(bump["x0"] - x) > 2 * BUMP_PAD or abs(bump["y0"] - y) > 2 * BUMP_PAD:
+            continue
+        for point_x, point_y in bump["points"]:
+            if abs(point_x - x) <= REACH and abs(point_y - y) <= REACH:
+                return index
+    return None
 
 
 def main():
@@ -50,13 +63,10 @@ def main():
     worst = 0.0
     for net, points in sources.items():
         bumps = group_bumps(points)
-        owner = {}
-        for index, bump in enumerate(bumps):
-            for point in bump["points"]:
-                owner[point] = index
         current = [0.0] * len(bumps)
+        cache = {}
 
-        # Sum the current of every branch that leaves a bump's feed points
+        # Sum the current of every branch that leaves a bump's feed area
         rows = 0
         with open(f"{arguments.ir}/{net}.current.csv") as table:
             reader = csv.reader(table)
@@ -67,13 +77,20 @@ def main():
                 if len(row) != 7:
                     sys.exit(f"bump_currents: unreadable line {reader.line_num} of {net}.current.csv")
                 rows += 1
+                if row[0] != "M9" and row[3] != "M9":
+                    continue
                 ends = []
                 for layer, x, y in ((row[0], row[1], row[2]), (row[3], row[4], row[5])):
-                    point = (round(float(x), 3), round(float(y), 3))
-                    ends.append(owner.get(point) if layer == "M9" else None)
-                if ends[0] is not None and ends[1] is None:
+                    if layer != "M9":
+                        ends.append(None)
+                        continue
+                    key = (x, y)
+                    if key not in cache:
+                        cache[key] = owner_of(bumps, float(x), float(y))
+                    ends.append(cache[key])
+                if ends[0] is not None and ends[1] != ends[0]:
                     current[ends[0]] += float(row[6])
-                elif ends[1] is not None and ends[0] is None:
+                if ends[1] is not None and ends[0] != ends[1]:
                     current[ends[1]] += float(row[6])
         if rows == 0:
             sys.exit(f"bump_currents: {net}.current.csv is empty")

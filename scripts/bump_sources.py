@@ -26,9 +26,9 @@ def m9_straps(floorplan):
 
 
 def strap_centres(net, straps, core_x0, core_x1):
-    """Yield the centre of each M9 strap of a net; VDD comes first in each pitch."""
+    """Yield the centre of each M9 strap of a net; the offset is the first VDD strap's centre."""
     shift = 0.0 if net == "VDD" else straps["width"] + straps["spacing"]
-    x = core_x0 + straps["offset"] + shift + straps["width"] / 2
+    x = core_x0 + straps["offset"] + shift
     while x + straps["width"] / 2 <= core_x1:
         yield x
         x += straps["pitch"]
