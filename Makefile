@@ -404,7 +404,7 @@ signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml $(MACRO_LIB)
 # a passing check still has its row in signoff/pending.
 
 OWN_OUT     ?= $(BUILD)/own-checks
-OWN_CHECKS  := scan-shift flat-timing slvt-share spare-cells b1-reserve strip-congestion
+OWN_CHECKS  := scan-shift flat-timing slvt-share spare-cells b1-reserve strip-congestion four-state
 TT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))))
 OWN_TIMEOUT := timeout 1800
@@ -431,6 +431,11 @@ own-checks:
 	    fi; \
 	done; \
 	exit $$failed
+
+# Four-state reset check of the top's RTL, which the layout does not change
+# but which belongs to every sign-off run
+own-four-state:
+	SIM=$(SIM) BUILD_DIR=$(OWN_OUT)/four_state tools/four_state.sh
 
 # Scan shift through every chain of each level's final netlist, the top with
 # the quads' netlists below it. The cells are modelled from their Liberty. The
