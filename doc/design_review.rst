@@ -221,5 +221,7 @@ is missing.
      - ``make own-b1-reserve`` checks these paths. It failed at 19:14 with
        113.3 ps in lane 0 and 119.5 ps in lane 3, and passes since the
        flow's repair aims 50 ps past the reserve on the fill flags as well
-       (runs/lane-band.rst). No script of the B1 changes exists yet to try on
-       a routed database.
+       (runs/lane-band.rst). The scripted ECO of both changes ran on routed
+       A0 databases on 2026-12-21 (runs/b1-eco.rst): 17 spares in the quad
+       and 12 in the top, both proved equivalent to the B1 RTL, with 121.6 ps
+       of the reserve left on the read-address paths.

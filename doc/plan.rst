@@ -1183,9 +1183,12 @@ pin under it. The M7 straps over the quads therefore stand at half the
 strip's pitch, one of each net every 6.4 um, so that both nets have a strap
 within 1.6 um of that point (runs/supply-grid.rst).
 
-The worst alignment measured so far reads 1.23% on VDD and 1.94% on VSS
-before that change, at 130 mW, against the top's 2.0%. The release run's
-figures are in the targets table of the README.
+With the M7 straps at 12.8 um over the quads, the worst alignment read 1.94%
+on VSS and 1.23% on VDD. At 6.4 um the four alignments read 1.19 to 1.23% on
+VSS and 1.05 to 1.12% on VDD, the worst being VSS with the array shifted
+20 um in x, which is the sign-off alignment. There the block draws 130.5 mW
+in the workload run at TT (185.8 mA a net), and each bump carries 6.2 mA on
+average and 20.1 mA at most.
 
 Clocks and timing
 -----------------
@@ -1383,8 +1386,8 @@ chain (one in the final quad of 19:14, 19 of 73 at the top's clock tree stage
 of 18:58). The spare stage has to follow the chain through buffers and
 inverters to the net of the next scan input.
 
-A quad group offers 72 gates, and the B1 changes below need about 20 per
-quad and about 9 and one flop in the top.
+A quad group offers 72 gates, and the B1 changes below take 17 in the quad
+and 11 and one flop in the top (B1 respin below).
 
 B1 provisions
 -------------
@@ -1405,15 +1408,15 @@ Change 1 is applied once the PHY's SRIS ppm figure confirms the new threshold.
    * - 1, all quads
      - each lane sets ``q2t_fill_high`` above 24 words instead of 32, and no
        ordered-set word is removed in the cycle ``t2q_release`` arrives
-     - about 5 per lane (the new compare and the release gate), about 20 per
-       quad
+     - 4 per lane and one for the release term, 17 in all (planned about
+       20)
      - the 7 fill bits of each lane and the quad's release register output,
        kept as named nets, and the slack reserve below
    * - 2, top
      - a sticky flag, set when a link's flit lock drops while its L0 flag
        (``LINK_CFG`` bit 8+k) is set, read as ``EVENTS`` bit 8 and cleared
        by that read
-     - about 9 and one spare flop
+     - 11 and one spare flop (planned about 9)
      - the L0 flags, a registered lock-loss pulse per link kept through
        synthesis, and ``EVENTS`` bit 8 read from a kept tie cell with its
        decoded read strobe
@@ -1507,6 +1510,12 @@ change against the limit of 30.
 The spare flop of change 2 holds the flag itself, and an inverter gives it
 from the flop's inverted output to the read logic and the hold term.
 
+Change 1 lies on the paths that keep the 120 ps reserve. In the trial on a
+rebuild of A0 it took 50.4 ps of it: the worst read-address path went from
+292.0 to 241.6 ps of slack. The trial sign-off of the B1 quad read +128.7 ps
+of setup and +9.8 ps of hold, and the flow's report of the B1 top showed its
+setup and hold as in A0 (runs/b1-eco.rst).
+
 The A0 testbench passes all eleven runs on the B1 RTL. The lock and errors
 runs count a few more flushes, because the park timeout follows the same fill
 flag and now fires above 24 words. A twelfth run, ``respin``, is added to
@@ -1527,8 +1536,8 @@ figure without a run is not measured yet.
      - run
    * - cells
      - quad about 22,000
-     - quad 16,851 logic cells at synthesis and 19,953 placed, top 37,523
-       and 71,008 (104,927 at synthesis with four quads)
+     - quad 16,851 logic cells at synthesis and 19,997 placed, top 37,523
+       and 70,754 (104,927 at synthesis with four quads)
      - release run (runs/README.rst); first counts in
        runs/synthesis-first.rst
    * - flops
@@ -1537,7 +1546,8 @@ figure without a run is not measured yet.
      - release run
    * - scan chains
      - at most 250 flops
-     - longest 205 in the quad and 233 in the top, every flop on a chain
+     - longest 208 in the quad and 250 in the top with the spare flops,
+       every flop on a chain
      - release run, floorplan check and ``make own-scan-shift``
        (runs/own-checks.rst)
    * - quad utilization
@@ -1546,16 +1556,16 @@ figure without a run is not measured yet.
      - release run
    * - SLVT share
      - at most 32%
-     - quad 0.8% and top 5.5% of the final cells
+     - quad 0.8% and top 5.9% of the final cells
      - ``make own-slvt-share`` in the release run (runs/own-checks.rst)
    * - quad timing, setup at SS and hold at FF
      - 0 ps or more
-     - +128.3 ps and +12.9 ps
+     - +128.6 ps and +9.5 ps
      - quad sign-off of the release run
    * - top timing, setup at SS and hold at FF
      - 0 ps or more
-     - +18.4 ps and +11.6 ps in sign-off with the quads' views, +11.9 ps and
-       +12.1 ps in flat timing
+     - +20.1 ps and +12.8 ps in sign-off with the quads' views, +18.7 ps and
+       +13.0 ps in flat timing
      - top sign-off of the release run, and ``make own-flat-timing``
    * - timing through the macros
      - closes with the typical-only model
@@ -1565,7 +1575,7 @@ figure without a run is not measured yet.
      - about 1,370 (estimate)
      - no overflow in a global route of the placed top at the full track
        count, and no router marker after detailed routing. The flow's route
-       counts 2,906 tracks over its reduced capacity, all on edges with free
+       counts 2,460 tracks over its reduced capacity, all on edges with free
        tracks
      - release run, ``make own-strip-congestion`` (runs/own-checks.rst)
    * - latency at x16, x8, x4
@@ -1581,13 +1591,13 @@ figure without a run is not measured yet.
        RTL
    * - static IR drop
      - at most 1.0% in a quad and 2.0% in the top
-     - quad 0.78%. Top 8.9% on VDD and 16.9% on VSS, worst at the centre of
-       quad 2, which is open
+     - quad 0.78%. Top 1.23% on VSS and 1.05% on VDD at the worst alignment
+       of the bump array
      - sign-off of the release run (estimates, 1.5 mW a macro and the
-       assumed bumps)
+       assumed bumps), runs/supply-grid.rst
    * - spare area
      - at least 2.5% of the final cells
-     - quad 2.64%, top 2.58%, every point of the rows within 19.1 um (quad)
+     - quad 2.64%, top 2.59%, every point of the rows within 19.1 um (quad)
        and 18.4 um (top) of a group
      - ``make own-spare-cells`` in the release run (runs/own-checks.rst)
    * - B1 slack reserve

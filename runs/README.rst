@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something, on 2026-12-20, with
-the RTL of that hour. The runs up to 17:31 have ``HUNT_OFFSETS`` at 16, and
+Each row is a run of the flow that decided something, on 2026-12-20 and,
+from 00:01 on, on 2026-12-21, with the RTL of that hour. The runs up to 17:31 have ``HUNT_OFFSETS`` at 16, and
 those of 17:52 and later at 64. Up to global placement, timing is at the
 slow corner on estimated parasitics, with ideal clocks, so hold is before
 any repair. From the clock tree on, WNS and TNS are setup at SS and hold is
@@ -420,20 +420,103 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,550
      - release run, ``own-checks.rst``
+   * - 04:01
+     - top
+     - final, 2.0 um M8 and M9 at 6.0 um
+     - 588.8 x 130.4
+     - +27.8
+     - 0
+     - +12.7
+     - 2,346
+     - 0
+     - 39,486
+     - ``supply-grid.rst``
+   * - 04:33
+     - quad
+     - B1 ECO (change 1)
+     - 129.36 x 50.76
+     - +106.9
+     - 0
+     - +10.9
+     -
+     - 0
+     - 3,412
+     - ``b1-eco.rst``
+   * - 04:47
+     - top
+     - B1 ECO (change 2)
+     - 588.8 x 130.4
+     - +27.8
+     - 0
+     - +12.7
+     -
+     - 0
+     - 39,486
+     - ``b1-eco.rst``
+   * - 05:04
+     - top
+     - final, M7 at 6.4 um over the quads
+     - 588.8 x 130.4
+     - +25.9
+     - 0
+     - +13.0
+     - 2,460
+     - 0
+     - 39,489
+     - ``supply-grid.rst``
+   * - 05:38
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +106.9
+     - 0
+     - +10.8
+     -
+     - 0
+     - 3,412
+     - release run
+   * - 05:45
+     - top
+     - global route
+     - 588.8 x 130.4
+     - -8.2
+     - -8.2
+     - +9.1
+     - 2,460
+     -
+     - 39,486
+     - release run
+   * - 05:49
+     - top
+     - final, GDS and views
+     - 588.8 x 130.4
+     - +25.9
+     - 0
+     - +13.0
+     - 2,460
+     - 0
+     - 39,489
+     - release run, ``supply-grid.rst``, ``own-checks.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
 its hold is that of the lane inputs at the quads' pins (``top-route.rst``).
 From 22:05 the quads stand on the lane band (``lane-band.rst``). The rows
-from 00:01 on 2026-12-21 are the release run, ``make signoff`` on a clean
-clone of commit 71b2e33. A first release run of commit 65d64e9 at 23:31 was
-stopped during the quad's sign-off, when flat timing of the same layout
-failed (``own-checks.rst``). Overflow counts tracks
+from 00:01 to 00:09 on 2026-12-21 are the release run of commit 71b2e33, which
+signed off the quad and failed the top's IR and electrical checks. A first
+release run of commit 65d64e9 at 23:31 was stopped during the quad's
+sign-off, when flat timing of the same layout failed (``own-checks.rst``).
+The rows from 04:01 to 05:04 are trials of the new supply grid and of the B1
+ECO on rebuilt databases, and the rows from 05:38 are the release run of
+commit 3ced7f0, ``make signoff`` on a clean clone beside the project's
+folder, which signed off both levels. Overflow counts tracks
 over the capacity that the flow's global route keeps after its 25% reserve;
 every such edge had free tracks.
 
-The pictures are drawn from the release run's DEF files by the scripts that
-``make pictures`` runs, and copied here: ``rxa_quad-place.png`` and
+The pictures are drawn from the DEF files of a release run by the scripts
+that ``make pictures`` runs, and copied here. ``margay_rxa-routed.png`` comes
+from the release run of commit 3ced7f0 and the others from that of commit
+71b2e33, before the supply grid changed: ``rxa_quad-place.png`` and
 ``rxa_quad-route.png`` (the quad placed and routed), ``margay_rxa-place.png``
 and ``margay_rxa-routed.png`` (the top's cell density after placement and
 after the routed repair, with the lane band under the quads) and

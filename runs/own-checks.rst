@@ -51,6 +51,10 @@ still in ``signoff/pending`` also fails, so that the row is removed.
      - the top's database after its global route stage, routed once more
        with every track of each layer
      - that route finished and its report shows no overflow
+   * - ``own-four-state``
+     - ``four_state``
+     - the top's RTL with the register file's model, in four states
+     - no control output is unknown once the reset has been released
 
 Taps, fillers, macros and partitions are not cells for the SLVT share or the
 spare area. The spares count in the cell area that they are measured against.
@@ -60,8 +64,10 @@ Results of the release run
 --------------------------
 
 ``make signoff`` ran the checks last, on the final databases of both levels
-that it built from commit 71b2e33 on 2026-12-21 (00:01 to 00:12), from 02:17
-to 02:24. Every check passes.
+that it built from commit 3ced7f0 on 2026-12-21 (05:37 to 05:53), from 08:18
+to 08:23. Every check passes. The four-state reset check of the RTL was not
+yet one of them; it passed in CI on the same RTL, and ``own-checks`` runs it
+from the next release on (target ``own-four-state``).
 
 .. list-table::
    :header-rows: 1
@@ -70,22 +76,21 @@ to 02:24. Every check passes.
      - quad
      - top
    * - chains traced
-     - 16, with 3,017 scan flops, none off a chain
-     - 108 with the quads', 10,331 of the top's own scan flops, none off a
-       chain
+     - 16, none off a chain
+     - 108 with the quads', none off a chain
    * - scan shift
      - every marker on time
      - every marker on time, 60 chains on ``core_clk`` and 12 on each
-       receive clock
+       receive clock (440 cycles)
    * - flat timing (setup SS, hold SS, hold FF)
      - part of the top's run
-     - +11.9, +35.8, +12.1 ps, with the quads' netlists and wires
+     - +18.7, +35.8, +13.0 ps, with the quads' netlists and wires
    * - SLVT share
-     - 0.8% (162 of 19,953)
-     - 5.5% (3,870 of 71,008)
+     - 0.8% (162 of 19,997)
+     - 5.9% (4,174 of 70,754)
    * - spare area
-     - 2.64% (64.4 of 2,437.0 um2)
-     - 2.58% (241.2 of 9,361.3 um2)
+     - 2.64% (64.4 of 2,439.6 um2)
+     - 2.59% (240.8 of 9,300.1 um2)
    * - farthest point of the rows from a group
      - 19.1 um
      - 18.4 um
@@ -95,6 +100,10 @@ to 02:24. Every check passes.
    * - strip congestion at the full track count
      -
      - no overflow
+
+The release run of commit 71b2e33 (00:01 to 02:24) passed the same checks,
+with flat timing at +11.9, +35.8 and +12.1 ps and the top's SLVT share at
+5.5%.
 
 Earlier runs of these checks failed on three counts, each fixed in the flow
 (runs/lane-band.rst). The fill-high flags of lanes 0 and 3 kept only 113.3 and
@@ -130,7 +139,8 @@ about 2,400 to 2,900 tracks along the buffer pairs, on edges that all keep
 free tracks, and detailed routing then finishes with no marker. The check
 therefore routes the top's database once more with every track and counts
 the overflow of that route, which is none. On the flow's own report of the
-reduced count it still fails (2,401 tracks on the top of 22:21).
+reduced count it still fails (2,401 tracks on the top of 22:21, 2,460 in the
+release run of 3ced7f0).
 
 Failures on bad inputs
 ----------------------
