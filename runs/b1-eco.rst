@@ -96,13 +96,20 @@ The bench's figures include ``respin_latency_cycles`` 20 and
 
 Its setup slack is +128.7 ps at SS and its hold slack +9.8 ps at FF. The
 record check needs a run with ``--record`` whose figures are committed,
-which belongs to the release run of B1. The B1 top's run was still going
-when this was written: every check up to ``routing`` had passed, ``frozen``,
-``equiv``, ``bench``, ``gatesim``, ``slack``, ``electrical`` and ``ir``
-among them.
+which belongs to the release run of B1. The B1 top, run on the B1 quad's
+views and that quad run's report, passed 29 checks, DRC, LVS, mutants,
+``frozen``, ``equiv``, ``bench``, ``gatesim``, ``slack``, ``electrical`` and
+``ir`` among them, and failed two, both of which follow from the quad's
+unrecorded run::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rxa_quad: build/s7/so-b1quad/report.json says FAIL
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL margay_rxa_b1 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
 
 Not run
 -------
 
-The own checks on B1, the B1 top's DRC and mutant checks in that run, and
-the hand-off views of B1 were not part of these trials.
+The own checks on B1 and the hand-off views of B1 were not part of these
+trials, and neither B1 run was recorded.
