@@ -365,17 +365,28 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)" -rd cell_gds="$(CELL_GDS)" \
 	    -rd block_gds="$(abspath $(QUAD_DIR)/final.gds)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
 
-# Sign-off of every level
+# Sign-off of every level and revision
 #
-# Builds both levels to GDS and views, runs the sign-off command on the quad
-# and then on the top, whose levels check reads the quad's run, and then the
-# project's own checks. Each part runs even when one before it fails, and the
-# target fails if any did. A run that ends open (every miss listed in
-# signoff/pending) counts as run. SIGNOFF_RECORD=--record writes the runs'
-# figures to runs/signoff.csv.
+# Builds A0 and B1 of both levels to GDS and views, then runs the sign-off
+# command on the four configurations, A0 beside B1: each quad first, then the
+# top on that quad's views, whose levels check reads the quad's run. Then the
+# project's own checks on A0 and on B1. Each part runs even when one before it
+# fails, and the target fails if any did. A run that ends open (every miss
+# listed in signoff/pending) counts as run.
+#
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_RELEASE=--release runs each configuration a second time with the
+# release bars, beside its first run and into $(SIGNOFF_OUT)/release. A release
+# run judges the same build, so it takes SIGNOFF_RECORD too: its record check
+# then needs no earlier row, and the figures it writes are those of the same
+# layout. Each run's log is $(SIGNOFF_OUT)/logs/NAME.log.
 
-SIGNOFF_OUT    ?= $(BUILD)/signoff
-SIGNOFF_RECORD ?=
+SIGNOFF_OUT      ?= $(BUILD)/signoff
+SIGNOFF_RECORD   ?=
+SIGNOFF_RELEASE  ?=
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
+SIGNOFF_RUNS     := $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -385,29 +396,78 @@ signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(
 	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --floorplan flow/$(TOP)/floorplan.tcl \
 	    --offset-x $(word 1,$(BUMP_OFFSET)) --offset-y $(word 2,$(BUMP_OFFSET)) --out $@
 
-.PHONY: signoff
-signoff: quad-handoff top-handoff signoff/$(TOP).bumps.toml $(MACRO_LIB)
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D macro_lib=$(MACRO_LIB) -D quad=$(QUAD_DIR) signoff/$(QUAD).toml \
-	    --out $(SIGNOFF_OUT)/$(QUAD) || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D macro_lib=$(MACRO_LIB) -D quad=$(QUAD_DIR) \
-	    -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
-	    -D quad_report=$(SIGNOFF_OUT)/$(QUAD) signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+# Folders of each configuration
+SIGNOFF_ARGS_$(QUAD)    = -D quad=$(QUAD_DIR)
+SIGNOFF_ARGS_$(TOP)     = -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
+                           -D quad_report=$(SIGNOFF_OUT)/$(QUAD)
+SIGNOFF_ARGS_$(QUAD)_b1 = -D a0=$(QUAD_DIR) -D b1=$(B1_QUAD_DIR)
+SIGNOFF_ARGS_$(TOP)_b1  = -D a0=$(TOP_DIR) -D b1=$(B1_TOP_DIR) -D quad=$(B1_QUAD_DIR) \
+                           -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_b1
+
+.PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+signoff: quad-handoff top-handoff b1 signoff/$(TOP).bumps.toml $(MACRO_LIB)
+	@mkdir -p $(SIGNOFF_OUT)/logs
+	@rm -f $(SIGNOFF_OUT)/logs/*.status
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-runs; \
+	status=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/logs/$$run.log 2>/dev/null | cut -c1-160); \
+	    if [ "$$(cat $(SIGNOFF_OUT)/logs/$$run.status 2>/dev/null)" != 0 ]; then status=1; fi; \
+	    echo "signoff $$run: $${verdict:-no verdict}"; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
 	exit $$status
+
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+# One sign-off run: name, configuration, flags, output folder. It always ends
+# well, so that the others go on; its exit status stays beside its log.
+define signoff_run
+signoff-run-$(1):
+	@echo "signoff: $(1) started at $$$$(date +%T)"
+	@$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) $(3) -D macro_lib=$$(MACRO_LIB) $$(SIGNOFF_ARGS_$(2)) signoff/$(2).toml \
+	    --out $(4) > $$(SIGNOFF_OUT)/logs/$(1).log 2>&1 < /dev/null; \
+	echo $$$$? > $$(SIGNOFF_OUT)/logs/$(1).status; \
+	echo "signoff: $(1) ended at $$$$(date +%T): $$$$(tail -n 1 $$(SIGNOFF_OUT)/logs/$(1).log | cut -c1-160)"
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config),$(config),$(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(config))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),\
+    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE),$(SIGNOFF_OUT)/release/$(config))))
+
+# Each top reads the run of its own quad
+signoff-run-$(TOP) signoff-run-$(TOP)-release: signoff-run-$(QUAD)
+signoff-run-$(TOP)_b1 signoff-run-$(TOP)_b1-release: signoff-run-$(QUAD)_b1
+
+# The own checks of B1 on its final databases: the scan shift, flat timing,
+# the spare cells that the changes left free, with A0's bars, and the
+# four-state check of the patched RTL. Their rows in signoff/pending start
+# with b1_.
+OWN_CHECKS_B1 := scan-shift flat-timing spare-cells four-state
+FOUR_STATE_RTL ?= rtl
+
+.PHONY: own-checks-b1
+own-checks-b1: b1-source
+	@echo "own checks of B1"
+	$(MAKE) --no-print-directory own-checks BUILD=$(B1_BUILD) OWN_OUT=$(BUILD)/own-checks-b1 \
+	    OWN_CHECKS="$(OWN_CHECKS_B1)" FOUR_STATE_RTL=$(B1_SOURCE)/rtl OWN_KEY_PREFIX=b1_ SPARE_ARGS=--left
 
 # Own target checks
 #
 # The project's own checks of what sign-off does not measure, on the final
 # databases of both levels. Each check reads what the flow left and runs no
-# stage. own-checks prints a verdict for each and fails while a check fails or
-# a passing check still has its row in signoff/pending.
+# stage. own-checks prints a verdict for each and fails while a check fails
+# without a row in signoff/pending, or passes and still has one. A check that
+# fails with its row (OWN_KEY_PREFIX and the check's name, dashes as
+# underscores) is open, as in sign-off.
 
 OWN_OUT     ?= $(BUILD)/own-checks
 OWN_CHECKS  := scan-shift flat-timing slvt-share spare-cells b1-reserve strip-congestion four-state
 TT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))))
 OWN_TIMEOUT := timeout 1800
+OWN_KEY_PREFIX ?=
+SPARE_ARGS  ?=
 QUAD_BLOCK  := $(QUAD) $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_SDC)
 TIMING_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LEVEL_SDC_$(1)) NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final.spef
 
@@ -418,7 +478,7 @@ own-checks:
 	@mkdir -p $(OWN_OUT)/logs
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
-	    key=$${check//-/_}; \
+	    key=$(OWN_KEY_PREFIX)$${check//-/_}; \
 	    echo "own: $$check started at $$(date +%T)"; \
 	    if $(MAKE) --no-print-directory -k own-$$check > $(OWN_OUT)/logs/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	    grep -E 'PASS|FAIL' $(OWN_OUT)/logs/$$check.log | tail -n 12; \
@@ -426,6 +486,8 @@ own-checks:
 	        echo "own FAIL $$check: it passes, so its row in signoff/pending must go"; failed=1; \
 	    elif [ $$verdict = PASS ]; then \
 	        echo "own PASS $$check"; \
+	    elif grep -q "^$$key " signoff/pending; then \
+	        echo "own OPEN $$check: it fails and is listed in signoff/pending as $$key"; \
 	    else \
 	        echo "own FAIL $$check (log in $(OWN_OUT)/logs/$$check.log)"; failed=1; \
 	    fi; \
@@ -435,7 +497,7 @@ own-checks:
 # Four-state reset check of the top's RTL, which the layout does not change
 # but which belongs to every sign-off run
 own-four-state:
-	SIM=$(SIM) BUILD_DIR=$(OWN_OUT)/four_state tools/four_state.sh
+	SIM=$(SIM) RTL_DIR=$(FOUR_STATE_RTL) BUILD_DIR=$(OWN_OUT)/four_state tools/four_state.sh
 
 # Scan shift through every chain of each level's final netlist, the top with
 # the quads' netlists below it. The cells are modelled from their Liberty. The
@@ -495,10 +557,10 @@ own-slvt-share:
 own-spare-cells: own-spare-cells-quad own-spare-cells-top
 
 own-spare-cells-quad:
-	python3 -B scripts/spare_cells.py --def $(QUAD_DIR)/final.def --netlist $(QUAD_DIR)/final.v $(addprefix --lef ,$(CELL_LEFS))
+	python3 -B scripts/spare_cells.py $(SPARE_ARGS) --def $(QUAD_DIR)/final.def --netlist $(QUAD_DIR)/final.v $(addprefix --lef ,$(CELL_LEFS))
 
 own-spare-cells-top:
-	python3 -B scripts/spare_cells.py --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/final.v --block $(QUAD_DIR)/final.v \
+	python3 -B scripts/spare_cells.py $(SPARE_ARGS) --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/final.v --block $(QUAD_DIR)/final.v \
 	    $(addprefix --lef ,$(CELL_LEFS) $(QUAD_DIR)/views/$(QUAD).lef)
 
 # Setup reserve of the first respin change, at the slow corner in the quad

@@ -12,6 +12,9 @@ import netlist
 import scan_chains
 
 SPARE = re.compile(r"spare_(\d+)_(\S+)$")
+SPARE_TIE_NET = re.compile(r"spare_\d+_(low|high)$")
+# Pins that a spare keeps in use while it is free: outputs, clock and scan
+KEPT_PINS = {"Y", "Q", "QN", "L", "H", "CON", "SN", "CLK", "SE", "SI"}
 SCAN_FLOP = re.compile(r"SDF")
 TIE = re.compile(r"TIE")
 
@@ -25,6 +28,8 @@ def main():
     parser.add_argument("--share", type=float, default=2.5, help="least spare area, in percent of the cell area")
     parser.add_argument("--reach", type=float, default=20.0, help="farthest distance from a point of the rows to a group, in um")
     parser.add_argument("--step", type=float, default=0.5, help="spacing of the points sampled along each row, in um")
+    parser.add_argument("--left", action="store_true",
+                        help="count only the spares still free after an ECO: every input but clock and scan on a tie net")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.netlist] + arguments.block + arguments.lef:
@@ -48,14 +53,6 @@ def main():
         match = SPARE.match(component.name)
         if match:
             groups.setdefault(int(match.group(1)), []).append(component)
-    spare_area = sum(masters[member.master].area for members in groups.values() for member in members)
-    share = 100.0 * spare_area / cell_area if cell_area else 0.0
-    print(f"spare cells: {placed.design}, {len(groups)} groups, {spare_area:.1f} um2 of {cell_area:.1f} um2 of cells "
-          f"({share:.2f}%, at least {arguments.share}%)")
-    if not groups:
-        faults.append("no spare groups")
-    elif share < arguments.share:
-        faults.append(f"spare area {share:.2f}% of the cell area, under {arguments.share}%")
 
     # Find the clock and chain of every scan flop from the netlist
     blocks = {}
@@ -78,6 +75,36 @@ def main():
             clocks_present.add(level.clock_root(level.nets.net_of(instance, "CLK")))
     print(f"spare cells: scan flops of {placed.design} run on {', '.join(sorted(str(c) for c in clocks_present))}")
 
+    # After an ECO, a spare that takes a signal on an input is in use and no longer counts
+    if arguments.left:
+        used = []
+        for number in sorted(groups):
+            kept = []
+            for member in groups[number]:
+                instance = instances.get(member.name)
+                if instance is None:
+                    faults.append(f"{member.name} is not in the netlist")
+                    continue
+                inputs = {pin: bits for pin, bits in instance.pins.items() if pin not in KEPT_PINS}
+                if all(len(bits) == 1 and SPARE_TIE_NET.match(str(bits[0])) for bits in inputs.values()):
+                    kept.append(member)
+                else:
+                    used.append(f"{member.name} ({member.master})")
+            if kept:
+                groups[number] = kept
+            else:
+                del groups[number]
+        print(f"spare cells: {len(used)} spares in use, the rest free: {', '.join(used) if used else 'none'}")
+
+    spare_area = sum(masters[member.master].area for members in groups.values() for member in members)
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    print(f"spare cells: {placed.design}, {len(groups)} groups, {spare_area:.1f} um2 of {cell_area:.1f} um2 of cells "
+          f"({share:.2f}%, at least {arguments.share}%){' free' if arguments.left else ''}")
+    if not groups:
+        faults.append("no spare groups")
+    elif share < arguments.share:
+        faults.append(f"spare area {share:.2f}% of the cell area, under {arguments.share}%")
+
     # Check that every group mixes gates with a chained scan flop of each clock
     centres = []
     for number, members in sorted(groups.items()):
@@ -97,7 +124,13 @@ def main():
                 faults.append(f"{member.name} is on no scan chain")
             clocks.add(clock)
         if not gates or not clocks_present <= clocks:
-            faults.append(f"group {number} holds {len(gates)} gates and flops on {sorted(str(c) for c in clocks)}")
+            text = f"group {number} holds {len(gates)} gates and flops on {sorted(str(c) for c in clocks)}"
+            if not arguments.left:
+                faults.append(text)
+            else:
+                # After an ECO, a group that lost its mix no longer counts for the reach
+                print(f"spare cells: {text} free, so it counts for no reach")
+                continue
         placed_members = [member for member in members if member.x is not None]
         if len(placed_members) != len(members):
             faults.append(f"group {number} has unplaced cells")
