@@ -100,6 +100,7 @@ $(QUAD_DIR)/place.odb: $(QUAD_DIR)/place.sha
 
 # Abstract and slow timing view of the placed quad, for the top
 $(QUAD_DIR)/view.sdc: $(QUAD_SDC)
+	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(QUAD_DIR)/abstract.sha: $(QUAD_DIR)/place.odb $(QUAD_DIR)/view.sdc $(FLOW_LIB) flow/lib/abstract.tcl FORCE
@@ -339,6 +340,7 @@ $(foreach level,$(QUAD) $(TOP),$(eval $(call layout_stage,$(level),final,eco)))
 # Views of the routed levels, each corner in a session of its own, from
 # constraints without driving cells
 $(TOP_DIR)/view.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
 define final_views
