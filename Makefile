@@ -377,13 +377,15 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 # listed in signoff/pending) counts as run.
 #
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
-# SIGNOFF_RELEASE=--release runs each configuration a second time with the
-# release bars, beside its first run and into $(SIGNOFF_OUT)/release. A release
-# run judges the same build, so it takes SIGNOFF_RECORD too: its record check
-# then needs no earlier row, and the figures it writes are those of the same
-# layout. Each run's log is $(SIGNOFF_OUT)/logs/NAME.log.
+# SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
+# release bars, into $(SIGNOFF_OUT)/release, as soon as its first run has
+# ended. A release run compares its figures with the record and can't write
+# it, so it waits for the run that does. make signoff-release runs the release
+# runs alone, after make signoff. Each run's log is
+# $(SIGNOFF_OUT)/logs/NAME.log, and its exit status NAME.status beside it.
 
 SIGNOFF_OUT      ?= $(BUILD)/signoff
+SIGNOFF_LOGS     := $(SIGNOFF_OUT)/logs
 SIGNOFF_RECORD   ?=
 SIGNOFF_RELEASE  ?=
 SIGNOFF_PARALLEL ?= 4
@@ -406,40 +408,57 @@ SIGNOFF_ARGS_$(QUAD)_b1 = -D a0=$(QUAD_DIR) -D b1=$(B1_QUAD_DIR)
 SIGNOFF_ARGS_$(TOP)_b1  = -D a0=$(TOP_DIR) -D b1=$(B1_TOP_DIR) -D quad=$(B1_QUAD_DIR) \
                            -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_b1
 
-.PHONY: signoff signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+# Print each run's verdict, and fail if a run failed
+define signoff_verdicts
+@status=0; \
+for run in $(1); do \
+    verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | cut -c1-160); \
+    if [ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" != 0 ]; then status=1; fi; \
+    echo "signoff $$run: $${verdict:-no verdict}"; \
+done; \
+exit $$status
+endef
+
+.PHONY: signoff signoff-release signoff-verdicts
 signoff: quad-handoff top-handoff b1 signoff/$(TOP).bumps.toml $(MACRO_LIB)
-	@mkdir -p $(SIGNOFF_OUT)/logs
-	@rm -f $(SIGNOFF_OUT)/logs/*.status
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-runs; \
-	status=0; \
-	for run in $(SIGNOFF_RUNS); do \
-	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/logs/$$run.log 2>/dev/null | cut -c1-160); \
-	    if [ "$$(cat $(SIGNOFF_OUT)/logs/$$run.status 2>/dev/null)" != 0 ]; then status=1; fi; \
-	    echo "signoff $$run: $${verdict:-no verdict}"; \
-	done; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status); \
+	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
 	exit $$status
 
-signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+signoff-verdicts:
+	$(call signoff_verdicts,$(SIGNOFF_RUNS))
 
-# One sign-off run: name, configuration, flags, output folder. It always ends
-# well, so that the others go on; its exit status stays beside its log.
+# The release runs alone, on the build and reports of an earlier make signoff
+signoff-release:
+	@rm -f $(SIGNOFF_LOGS)/*-release.status
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config)-release.status)
+	$(call signoff_verdicts,$(addsuffix -release,$(SIGNOFF_CONFIGS)))
+
+# One sign-off run: name, configuration, flags, output folder. Its status file
+# is written when it ends, pass or fail, so that the others go on.
 define signoff_run
-signoff-run-$(1):
+$(SIGNOFF_LOGS)/$(1).status:
+	@mkdir -p $$(@D)
 	@echo "signoff: $(1) started at $$$$(date +%T)"
 	@$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) $(3) -D macro_lib=$$(MACRO_LIB) $$(SIGNOFF_ARGS_$(2)) signoff/$(2).toml \
-	    --out $(4) > $$(SIGNOFF_OUT)/logs/$(1).log 2>&1 < /dev/null; \
-	echo $$$$? > $$(SIGNOFF_OUT)/logs/$(1).status; \
-	echo "signoff: $(1) ended at $$$$(date +%T): $$$$(tail -n 1 $$(SIGNOFF_OUT)/logs/$(1).log | cut -c1-160)"
+	    --out $(4) > $(SIGNOFF_LOGS)/$(1).log 2>&1 < /dev/null; \
+	echo $$$$? > $$@; \
+	echo "signoff: $(1) ended at $$$$(date +%T): $$$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log | cut -c1-160)"
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config),$(config),$(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(config))))
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),\
-    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE),$(SIGNOFF_OUT)/release/$(config))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),--release,\
+    $(SIGNOFF_OUT)/release/$(config))))
 
-# Each top reads the run of its own quad
-signoff-run-$(TOP) signoff-run-$(TOP)-release: signoff-run-$(QUAD)
-signoff-run-$(TOP)_b1 signoff-run-$(TOP)_b1-release: signoff-run-$(QUAD)_b1
+# Each top reads the run of its own quad, and a release run follows the run
+# that records its configuration's figures
+$(SIGNOFF_LOGS)/$(TOP).status: $(SIGNOFF_LOGS)/$(QUAD).status
+$(SIGNOFF_LOGS)/$(TOP)_b1.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 
 # The own checks of B1 on its final databases: the scan shift, flat timing,
 # the spare cells that the changes left free, with A0's bars, and the
