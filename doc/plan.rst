@@ -1510,11 +1510,17 @@ change against the limit of 30.
 The spare flop of change 2 holds the flag itself, and an inverter gives it
 from the flop's inverted output to the read logic and the hold term.
 
-Change 1 lies on the paths that keep the 120 ps reserve. In the trial on a
-rebuild of A0 it took 50.4 ps of it: the worst read-address path went from
-292.0 to 241.6 ps of slack. The trial sign-off of the B1 quad read +128.7 ps
-of setup and +9.8 ps of hold, and the flow's report of the B1 top showed its
-setup and hold as in A0 (runs/b1-eco.rst).
+Change 1 lies on the paths that keep the 120 ps reserve. It took 50.4 ps of
+it: the worst read-address path went from 292.0 to 241.6 ps of slack. In the
+release 1.0 run the B1 quad signed off with +128.7 ps of setup and +9.8 ps of
+hold, and the B1 top with +18.2 ps and +12.8 ps (A0: +20.1 and +12.8), the
+same drop of 1.23% and power of 130.0 mW, and base layers, placement, pins
+and outline equal to A0's (runs/release-1.0.rst, runs/b1-eco.rst).
+
+The changes leave 2.58% of the cell area in free spares in each level. In
+the top, change 2 takes the only spare flop of group 31, so a point of the
+rows near it lies 25.8 um from a group with a free flop, over A0's 20 um.
+A further respin there takes a flop from farther away.
 
 The A0 testbench passes all eleven runs on the B1 RTL. The lock and errors
 runs count a few more flushes, because the park timeout follows the same fill
@@ -1525,7 +1531,9 @@ Measured figures
 ----------------
 
 Each row gives the target, the measured figure and the run that made it. A
-figure without a run is not measured yet.
+figure without a run is not measured yet. The release run is the release 1.0
+run (runs/release-1.0.rst), whose A0 figures equal those of the release run
+of commit 3ced7f0; B1's figures are in the section B1 respin above.
 
 .. list-table::
    :header-rows: 1

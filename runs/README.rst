@@ -497,6 +497,61 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,489
      - release run, ``supply-grid.rst``, ``own-checks.rst``
+   * - 10:02
+     - quad
+     - final, GDS and views
+     - 129.36 x 50.76
+     - +106.9
+     - 0
+     - +10.8
+     -
+     - 0
+     - 3,412
+     - ``release-1.0.rst``
+   * - 10:02
+     - quad
+     - B1 ECO (change 1)
+     - 129.36 x 50.76
+     - +106.9
+     - 0
+     - +10.9
+     -
+     - 0
+     - 3,412
+     - ``release-1.0.rst``, ``b1-eco.rst``
+   * - 10:06
+     - top
+     - global route
+     - 588.8 x 130.4
+     - -8.2
+     - -8.2
+     - +9.1
+     - 2,460
+     -
+     - 39,486
+     - ``release-1.0.rst``
+   * - 10:09
+     - top
+     - final, GDS and views
+     - 588.8 x 130.4
+     - +25.9
+     - 0
+     - +13.0
+     - 2,460
+     - 0
+     - 39,489
+     - ``release-1.0.rst``, ``own-checks.rst``
+   * - 10:10
+     - top
+     - B1 ECO (change 2)
+     - 588.8 x 130.4
+     - +25.8
+     - 0
+     - +13.0
+     -
+     - 0
+     - 39,489
+     - ``release-1.0.rst``, ``b1-eco.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -509,13 +564,16 @@ sign-off, when flat timing of the same layout failed (``own-checks.rst``).
 The rows from 04:01 to 05:04 are trials of the new supply grid and of the B1
 ECO on rebuilt databases, and the rows from 05:38 are the release run of
 commit 3ced7f0, ``make signoff`` on a clean clone beside the project's
-folder, which signed off both levels. Overflow counts tracks
+folder, which signed off both levels. The rows from 10:02 are the release
+1.0 run of commit 7c162ee, which built and signed off A0 and B1 of both
+levels (``release-1.0.rst``); its A0 rows equal those of 3ced7f0. Overflow counts tracks
 over the capacity that the flow's global route keeps after its 25% reserve;
 every such edge had free tracks.
 
 The pictures are drawn from the DEF files of a release run by the scripts
 that ``make pictures`` runs, and copied here. ``margay_rxa-routed.png`` comes
-from the release run of commit 3ced7f0 and the others from that of commit
+from the release run of commit 3ced7f0, and drawn again from the release 1.0
+run's database after the routed repair it is the same file byte for byte; the others from that of commit
 71b2e33, before the supply grid changed: ``rxa_quad-place.png`` and
 ``rxa_quad-route.png`` (the quad placed and routed), ``margay_rxa-place.png``
 and ``margay_rxa-routed.png`` (the top's cell density after placement and

@@ -108,8 +108,20 @@ unrecorded run::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL margay_rxa_b1 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
 
-Not run
--------
+Release 1.0
+-----------
 
-The own checks on B1 and the hand-off views of B1 were not part of these
-trials, and neither B1 run was recorded.
+The release 1.0 run (runs/release-1.0.rst) made the same ECO stages again by
+``make b1`` in a clean clone, on A0 databases equal to those of build s7, and
+took the same spares::
+
+    eco_gates PASS change1: 17 spare gates of at most 30 (5 AND2x2_ASAP7_75t_R, 12 OR2x2_ASAP7_75t_R)
+    eco_gates PASS change2: 12 spare gates of at most 30 (1 AOI21xp5_ASAP7_75t_R, 2 INVx1_ASAP7_75t_R,
+        1 NAND2xp5_ASAP7_75t_R, 7 NOR2xp33_ASAP7_75t_R, 1 SDFHx1_ASAP7_75t_R)
+    eco_gates: 81 nets rerouted
+
+The quad's ECO stage reported 0 read-address pins under the 120 ps reserve
+and 241.6 ps on the worst of them (lane 3, ``raddr[1]``), and setup of
++106.9 ps at SS and hold of +10.9 ps at FF; the top's reported +25.8 ps and
++13.0 ps. Both B1 configurations were signed off there with their figures
+recorded, and the own checks ran on B1 (runs/own-checks.rst).

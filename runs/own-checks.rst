@@ -9,7 +9,14 @@ can point them at any build folder::
 
 ``own-checks`` runs every check into ``$(BUILD)/own-checks/logs`` and prints
 ``own PASS`` or ``own FAIL`` for each. A check that passes while its row is
-still in ``signoff/pending`` also fails, so that the row is removed.
+still in ``signoff/pending`` also fails, so that the row is removed, and one
+that fails with its row there prints ``own OPEN``, as an open item does in
+sign-off. ``own-checks-b1`` runs the scan shift, flat timing, spare cell and
+four-state checks on B1's final databases and patched RTL into
+``$(BUILD)/own-checks-b1``; there the spare check counts only the spares that
+the changes left free (``--left``: every input but clock and scan still on
+its group's tie net), a group that has lost its gates or its flop of a clock
+counts for no reach, and the rows in ``signoff/pending`` start with ``b1_``.
 
 .. list-table::
    :header-rows: 1
@@ -60,48 +67,92 @@ Taps, fillers, macros and partitions are not cells for the SLVT share or the
 spare area. The spares count in the cell area that they are measured against.
 ``own-flat-timing-quad`` runs the flat timing script on the quad alone.
 
-Results of the release run
---------------------------
+Results of the release 1.0 run
+------------------------------
 
-``make signoff`` ran the checks last, on the final databases of both levels
-that it built from commit 3ced7f0 on 2026-12-21 (05:37 to 05:53), from 08:18
-to 08:23. Every check passes. The four-state reset check of the RTL was not
-yet one of them; it passed in CI on the same RTL, and ``own-checks`` runs it
-from the next release on (target ``own-four-state``).
+``make signoff`` ran the checks last, on the final databases of A0 and B1
+that it built from commit 7c162ee on 2026-12-21 (10:00 to 10:13), from 12:45
+to 12:54 (runs/release-1.0.rst). Every check of A0 passes, and on B1 all but
+the spare check, which is open.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - quad
-     - top
+     - A0 quad
+     - A0 top
+     - B1 quad
+     - B1 top
    * - chains traced
      - 16, none off a chain
      - 108 with the quads', none off a chain
+     - 16
+     - 108
    * - scan shift
      - every marker on time
      - every marker on time, 60 chains on ``core_clk`` and 12 on each
        receive clock (440 cycles)
+     - every marker on time
+     - every marker on time
    * - flat timing (setup SS, hold SS, hold FF)
      - part of the top's run
      - +18.7, +35.8, +13.0 ps, with the quads' netlists and wires
+     - part of the top's run
+     - +18.6, +35.9, +13.0 ps
    * - SLVT share
      - 0.8% (162 of 19,997)
      - 5.9% (4,174 of 70,754)
-   * - spare area
+     - not run (no cell added or resized)
+     - not run
+   * - spare area (B1: free spares)
      - 2.64% (64.4 of 2,439.6 um2)
      - 2.59% (240.8 of 9,300.1 um2)
+     - 2.58% (62.9 um2, 17 spares in use)
+     - 2.58% (239.8 um2, 12 spares in use)
    * - farthest point of the rows from a group
      - 19.1 um
      - 18.4 um
+     - 19.2 um
+     - 25.8 um, at (166.6, 59.5): FAIL, open
    * - B1 reserve, every reserved path
      - +292.0 ps (lane 1) or more
+     -
+     - not run; the ECO stage reads 241.6 ps or more (runs/b1-eco.rst)
      -
    * - strip congestion at the full track count
      -
      - no overflow
+     -
+     - not run (global route is A0's)
+   * - four-state reset check of the RTL
+     -
+     - passed
+     -
+     - passed on the B1 RTL
 
-The release run of commit 71b2e33 (00:01 to 02:24) passed the same checks,
+The figures of A0 equal those of the release run of commit 3ced7f0. B1's
+quad reach grew from 19.1 to 19.2 um because the centres of groups 5 to 8,
+measured over their free cells, moved as their used gates dropped out. In the top, change 2 takes ``spare_31_core_clk``, the only spare flop
+of group 31, so that group no longer counts, and the nearest group with a
+free flop lies 25.8 um from the rows at (166.6, 59.5)::
+
+    spare cells: 12 spares in use, the rest free: spare_31_0 (INVx1_ASAP7_75t_R), ...
+    spare cells: margay_rxa, 94 groups, 239.8 um2 of 9300.1 um2 of cells (2.58%, at least 2.5%) free
+    spare cells: group 31 holds 32 gates and flops on [] free, so it counts for no reach
+    spare cells: 292032 points of the rows, the farthest 25.8 um from a group, at (166.6, 59.5)
+    spare cells: FAIL a point of the rows lies 25.8 um from the nearest group, more than 20 um
+
+A metal-only change can't add a flop. The groups stand about 25 um apart with
+one spare flop of each clock, and a one-off script (not kept in the project)
+over the twelve groups of the A0 top nearest group 31, sampling the rows every
+1 um, found that taking the flop of any one of them leaves a point 20.4 um
+(group 54) to 28.1 um from the nearest remaining group, so no other choice of
+flop keeps 20 um. The miss stays listed in ``signoff/pending`` as
+``b1_spare_cells``. A further respin near the configuration region would take
+its flop from a group up to 25.8 um away.
+
+The release run of commit 3ced7f0 (05:37 to 08:23) gave the same figures for
+A0, without the four-state check. The release run of commit 71b2e33 (00:01 to 02:24) passed the same checks,
 with flat timing at +11.9, +35.8 and +12.1 ps and the top's SLVT share at
 5.5%.
 
@@ -172,6 +223,12 @@ Each check was run once on an input made bad on purpose from the quad of
    * - spare cells
      - group 3 of the quad renamed
      - failed at 2.17% and 27.6 um
+   * - spare cells, free spares (``--left``)
+     - the B1 quad with the share bar raised to 2.6%
+     - failed at 2.58%
+   * - spare cells, free spares (``--left``)
+     - the B1 top
+     - failed at 25.8 um, as above
    * - B1 reserve
      - 150 ps of setup uncertainty
      - every lane failed, lane 1 at +54.8 ps

@@ -14,6 +14,24 @@ margay_rxa,setup_slack_ns,0.020087
 margay_rxa,synth_cells,37570
 margay_rxa,timed_endpoints,48578
 margay_rxa,wire_length_um,907824
+margay_rxa_b1,bench_flit_bytes_per_cycle,128
+margay_rxa_b1,bench_latency_cycles,21
+margay_rxa_b1,bench_respin_backlog_words,22
+margay_rxa_b1,bench_respin_latency_cycles,20
+margay_rxa_b1,bench_respin_threshold_latency_cycles,19
+margay_rxa_b1,cell_area_um2,9300.06
+margay_rxa_b1,core_area_um2,75073.3
+margay_rxa_b1,die_area_um2,76779.5
+margay_rxa_b1,excepted_endpoints,24
+margay_rxa_b1,exceptions,7
+margay_rxa_b1,hold_slack_ns,0.012754
+margay_rxa_b1,max_delays_ns,1.8
+margay_rxa_b1,period_ns,1
+margay_rxa_b1,power_mw,130.048
+margay_rxa_b1,setup_slack_ns,0.018218
+margay_rxa_b1,synth_cells,37648
+margay_rxa_b1,timed_endpoints,48580
+margay_rxa_b1,wire_length_um,908033
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -29,3 +47,21 @@ rxa_quad,setup_slack_ns,0.128594
 rxa_quad,synth_cells,16869
 rxa_quad,timed_endpoints,13289
 rxa_quad,wire_length_um,97279.8
+rxa_quad_b1,bench_flit_bytes_per_cycle,128
+rxa_quad_b1,bench_latency_cycles,21
+rxa_quad_b1,bench_respin_backlog_words,22
+rxa_quad_b1,bench_respin_latency_cycles,20
+rxa_quad_b1,bench_respin_threshold_latency_cycles,19
+rxa_quad_b1,cell_area_um2,2439.57
+rxa_quad_b1,core_area_um2,6180.46
+rxa_quad_b1,die_area_um2,6566.31
+rxa_quad_b1,excepted_endpoints,2018
+rxa_quad_b1,exceptions,28
+rxa_quad_b1,hold_slack_ns,0.009841
+rxa_quad_b1,max_delays_ns,1
+rxa_quad_b1,period_ns,1
+rxa_quad_b1,power_mw,14.9612
+rxa_quad_b1,setup_slack_ns,0.128666
+rxa_quad_b1,synth_cells,16897
+rxa_quad_b1,timed_endpoints,13289
+rxa_quad_b1,wire_length_um,97953.4
