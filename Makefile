@@ -378,9 +378,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 #
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 # SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
-# release bars, into $(SIGNOFF_OUT)/release, as soon as its first run has
-# ended. A release run compares its figures with the record and can't write
-# it, so it waits for the run that does. make signoff-release runs the release
+# release bars, into $(SIGNOFF_OUT)/release. A release run compares its
+# figures with the record and can't write it, so with SIGNOFF_RECORD it waits
+# for the run that does, and without it runs beside that run (a top's after
+# its quad's first run, whose report it reads). make signoff-release runs the release
 # runs alone, after make signoff. Each run's log is
 # $(SIGNOFF_OUT)/logs/NAME.log, and its exit status NAME.status beside it.
 
@@ -454,11 +455,17 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config),$(config
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),--release,\
     $(SIGNOFF_OUT)/release/$(config))))
 
-# Each top reads the run of its own quad, and a release run follows the run
-# that records its configuration's figures
+# Each top reads the run of its own quad, its release run too. A release run
+# follows the run that records its configuration's figures; without
+# SIGNOFF_RECORD the figures it compares with are the committed ones, and it
+# runs beside its configuration's first run.
 $(SIGNOFF_LOGS)/$(TOP).status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
+$(SIGNOFF_LOGS)/$(TOP)-release.status: $(SIGNOFF_LOGS)/$(QUAD).status
+$(SIGNOFF_LOGS)/$(TOP)_b1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
+ifneq ($(strip $(SIGNOFF_RECORD)),)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
+endif
 
 # The own checks of B1 on its final databases: the scan shift, flat timing,
 # the spare cells that the changes left free, with A0's bars, and the
