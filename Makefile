@@ -380,8 +380,9 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 # SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
 # release bars, into $(SIGNOFF_OUT)/release. A release run compares its
 # figures with the record and can't write it, so with SIGNOFF_RECORD it waits
-# for the run that does, and without it runs beside that run (a top's after
-# its quad's first run, whose report it reads). make signoff-release runs the release
+# for the run that does. Without it and with SIGNOFF_TOP_RUNS=4 it runs beside
+# that run (a top's after its quad's first run, whose report it reads), and
+# otherwise after it, as memory allows (below). make signoff-release runs the release
 # runs alone, after make signoff. Each run's log is
 # $(SIGNOFF_OUT)/logs/NAME.log, and its exit status NAME.status beside it.
 
@@ -456,14 +457,19 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,
     $(SIGNOFF_OUT)/release/$(config))))
 
 # Each top reads the run of its own quad, its release run too. A release run
-# follows the run that records its configuration's figures; without
-# SIGNOFF_RECORD the figures it compares with are the committed ones, and it
-# runs beside its configuration's first run.
+# follows the run that records its configuration's figures. Without
+# SIGNOFF_RECORD the figures it compares with are the committed ones, so it
+# can run beside its configuration's first run, but that puts four top runs
+# side by side: in one such run, on 15 cores and 47 GB, the kernel killed two
+# of them for memory (the sign-off command held 7.6 and 8.9 GB in each), so
+# that needs SIGNOFF_TOP_RUNS=4 and more memory. By default a release run
+# follows its configuration's first run, and two tops run at a time.
+SIGNOFF_TOP_RUNS ?= 2
 $(SIGNOFF_LOGS)/$(TOP).status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
 $(SIGNOFF_LOGS)/$(TOP)-release.status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
-ifneq ($(strip $(SIGNOFF_RECORD)),)
+ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
 
