@@ -566,7 +566,10 @@ ECO on rebuilt databases, and the rows from 05:38 are the release run of
 commit 3ced7f0, ``make signoff`` on a clean clone beside the project's
 folder, which signed off both levels. The rows from 10:02 are the release
 1.0 run of commit 7c162ee, which built and signed off A0 and B1 of both
-levels (``release-1.0.rst``); its A0 rows equal those of 3ced7f0. Overflow counts tracks
+levels (``release-1.0.rst``); its A0 rows equal those of 3ced7f0. The second
+release 1.0 run, at commits 9ae2cb0 and dcfe38d from 13:44, built the same
+stages again and records no rows here; each of its sign-off runs found its
+figures equal to those of runs/signoff.csv. Overflow counts tracks
 over the capacity that the flow's global route keeps after its 25% reserve;
 every such edge had free tracks.
 

@@ -73,7 +73,9 @@ Results of the release 1.0 run
 ``make signoff`` ran the checks last, on the final databases of A0 and B1
 that it built from commit 7c162ee on 2026-12-21 (10:00 to 10:13), from 12:45
 to 12:54 (runs/release-1.0.rst). Every check of A0 passes, and on B1 all but
-the spare check, which is open.
+the spare check, which is open. The second release 1.0 run, on its own build
+of commit 9ae2cb0, ran them again from 15:43 to 15:49 with the same verdicts,
+and the figures below again, line for line.
 
 .. list-table::
    :header-rows: 1

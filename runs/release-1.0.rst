@@ -1,12 +1,18 @@
 Release 1.0 run
 ===============
 
-Release 1.0 holds revisions A0 and B1 of both levels. This record gives the
-run that signed them off on 2026-12-21 and excerpts of each verdict. The
-reports named here stay in the run's build folder and are not committed.
+Release 1.0 is commit dcfe38d and holds revisions A0 and B1 of both levels.
+This record gives the two runs that signed them off on 2026-12-21 and
+excerpts of each verdict: a first ``make signoff`` that recorded the figures
+in runs/signoff.csv, and a second one that compared every configuration with
+that record and made the release runs. The design, constraints, flow and
+sign-off configurations are the same files in commits 7c162ee, e055d80,
+9ae2cb0 and dcfe38d, which differ in the sign-off rules of the Makefile
+alone. The reports named here stay in the runs' build folders and are not
+committed.
 
-What ran
---------
+First run: recording the figures
+--------------------------------
 
 On a clean clone of commit 7c162ee beside the project's folder, with
 ``build`` a link to an empty folder::
@@ -40,21 +46,67 @@ once::
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 Commit e055d80 makes each release run wait for the recorded run of its
-configuration and run without ``--record``; it changes only the sign-off
-rules of the Makefile, so the design, constraints, flow and configurations
-are those of 7c162ee. The clone was moved to e055d80 after the quads' recorded
-runs had ended, and the release runs were made there by the new rules, on the
-same build and reports, each with the runs/signoff.csv that the recorded runs
-had just written::
+configuration and run without ``--record``. The clone was moved to e055d80
+after the quads' recorded runs had ended, and the release runs were made
+there by the new rules, on the same build and reports, each with the
+runs/signoff.csv that the recorded runs had just written::
 
     make build/signoff/logs/rxa_quad-release.status build/signoff/logs/rxa_quad_b1-release.status SIGNOFF_JOBS=4
     make build/signoff/logs/margay_rxa-release.status SIGNOFF_JOBS=7
     make build/signoff/logs/margay_rxa_b1-release.status SIGNOFF_JOBS=7
 
 The quads' release runs went from 10:46 to 11:21, beside the tops' recorded
-runs, and the tops' from 12:44 and 12:45 to (not ended at this commit). Because of the refused
-first attempt, the make signoff command above ended with exit status 2 though
-every recorded run passed.
+runs, and passed. The tops' release runs started at 12:44 and 12:45; at
+13:39 they had passed 21 and 22 checks with no failure, and the machine was
+shut down before they ended, so their verdicts were lost with the build
+folder. Because of the refused first attempt, the make signoff command above
+ended with exit status 2 though every recorded run passed.
+
+Second run: comparing and releasing
+-----------------------------------
+
+On a clean clone of commit 9ae2cb0 beside the project's folder, on a machine
+of 15 cores and 47 GB, with ``build`` a link to an empty folder::
+
+    make -j2 signoff SIGNOFF_RELEASE=--release THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_PARALLEL=4
+
+Without ``SIGNOFF_RECORD``, each of the eight runs compares its figures with
+the committed runs/signoff.csv of the first run. Commit 9ae2cb0 started each
+release run beside its configuration's first run, so four top runs went side
+by side once the quads had ended, and at 14:25 and 14:27 the kernel killed
+both B1 top runs for memory (exit status 137; the sign-off command held 7.6
+and 8.9 GB in each). The two A0 top runs went on and passed, and the own
+checks followed. Commit dcfe38d again runs two tops at a time unless
+``SIGNOFF_TOP_RUNS=4``; the clone was moved to it and the two B1 top runs
+were made again on the same build and quad reports, side by side::
+
+    make -j2 build/signoff/logs/margay_rxa_b1.status build/signoff/logs/margay_rxa_b1-release.status \
+        SIGNOFF_RELEASE=--release SIGNOFF_TOP_RUNS=4 THREADS=8 SIGNOFF_JOBS=7
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - step
+   * - 13:44 to 13:55
+     - A0 and B1 of both levels from synthesis to GDS and views
+   * - 13:55 to 14:19
+     - sign-off of ``rxa_quad`` and ``rxa_quad_b1``, each twice (first
+       run and release run), four runs side by side
+   * - 14:18 to 15:43
+     - sign-off of ``margay_rxa``, first run and release run side by side;
+       the B1 top runs started beside them were killed at 14:25 and 14:27
+   * - 15:43 to 15:49
+     - ``own-checks`` on A0, then ``own-checks-b1`` on B1
+   * - 15:53 to 16:50
+     - sign-off of ``margay_rxa_b1``, first run and release run side by
+       side, at commit dcfe38d
+   * - 16:54 to 16:59
+     - ``make handoff THREADS=8`` at commit dcfe38d: the views of A0 and B1,
+       every check passed as in the first run (below)
+
+The make signoff command ended with exit status 2, because of the two
+killed runs; every run that ended passed.
 
 Verdicts
 --------
@@ -63,31 +115,37 @@ Verdicts
    :header-rows: 1
 
    * - configuration
-     - recorded run
-     - release run
+     - first run, recording (7c162ee)
+     - first run, comparing (second run)
+     - release run (second run)
    * - ``rxa_quad``
-     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
-       levels, faults, record
-     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
-       levels, faults
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
    * - ``margay_rxa``
-     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
-       faults, record
-     - started 12:44, not ended at this commit
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - ``rxa_quad_b1``
-     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
-       faults, record
-     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
-       faults
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - ``margay_rxa_b1``
-     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
-       record
-     - started 12:45, not ended at this commit
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
 
-A recorded run writes its figures and compares none, so its record check is
-not applicable; the release run compares them. ``frozen`` applies to B1
-alone, ``levels`` to the tops, the kit has no antenna rules, and no view is
-listed as rebuilt and no fault as planted.
+Not applicable in every run: ``antenna`` (the kit has no antenna rules),
+``rebuilt`` (no view is listed as rebuilt) and ``faults`` (none is
+planted); ``frozen`` in A0's runs, as it applies to B1 alone; ``levels`` in
+the quads', as it applies to the tops. A recording run writes its figures
+and compares none, so its ``record`` check is not applicable; every run of
+the second make signoff compared its figures with that record and passed it
+(17 figures in A0's runs, 20 in B1's), so the figures below hold for both
+runs. The quads' release runs at commit e055d80 gave the same verdicts as
+those of the second run. ``drc`` runs the deck on a sample of windows, 36 of
+the quad's 78 and 166 of the top's 826 in every run, and the windows it did
+not draw were not checked.
 
 Figures
 -------
@@ -216,12 +274,24 @@ Excerpts
             rxa_quad: build/signoff/rxa_quad_b1/report.json says PASS
     SIGNOFF PASS margay_rxa_b1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The release runs of the quads::
+The release runs of the second run::
 
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rxa_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS rxa_quad_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The tops' release runs had not ended at this commit.
+    PASS  drc          3 of 3 items passed, 5017 s
+            note: the deck ran on 166 of the die's 826 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS margay_rxa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 632 s
+    PASS  slack        45 of 45 items passed, 1213 s
+    PASS  drc          3 of 3 items passed, 2714 s
+            note: the deck ran on 166 of the die's 826 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS margay_rxa_b1: 31 passed; not applicable: antenna, rebuilt, faults
 
 Own checks
 ----------
@@ -252,4 +322,7 @@ into ``build/handoff/B1`` (12:58 to 13:01), sixteen files each with their
     handoff PASS margay_rxa.shift.sdc
 
 The abstracts of A0 and B1 are the same file byte for byte, and the timing
-views differ, as doc/integration.rst says.
+views differ, as doc/integration.rst says. The second run's ``make handoff``
+(16:54 to 16:59) built and collected both revisions' views again from its
+own build; its check lines are the ones above, and its abstracts of A0 and
+B1 are again the same file.
