@@ -1,0 +1,5 @@
+// Lockstep shadow binding
+
+`timescale 1ps/1fs
+
+bind margay_rxa rxa_lockstep_shadow u_lockstep (.*);
