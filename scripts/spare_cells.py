@@ -30,6 +30,9 @@ def main():
     parser.add_argument("--step", type=float, default=0.5, help="spacing of the points sampled along each row, in um")
     parser.add_argument("--left", action="store_true",
                         help="count only the spares still free after an ECO: every input but clock and scan on a tie net")
+    parser.add_argument("--any-flop-taken", action="store_true",
+                        help="also take each spare flop in turn, and check that every point of the rows stays within "
+                             "the reach of a group with gates and a free flop of that flop's clock")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.netlist] + arguments.block + arguments.lef:
@@ -107,9 +110,12 @@ def main():
 
     # Check that every group mixes gates with a chained scan flop of each clock
     centres = []
+    makeup = {}
     for number, members in sorted(groups.items()):
         gates = [member for member in members if not SCAN_FLOP.match(member.master) and not TIE.match(member.master)]
         clocks = set()
+        flops = []
+        makeup[number] = (members, gates, flops)
         for member in members:
             if not SCAN_FLOP.match(member.master):
                 continue
@@ -123,6 +129,7 @@ def main():
             if member.name not in memo["chained"]:
                 faults.append(f"{member.name} is on no scan chain")
             clocks.add(clock)
+            flops.append((member, clock))
         if not gates or not clocks_present <= clocks:
             text = f"group {number} holds {len(gates)} gates and flops on {sorted(str(c) for c in clocks)}"
             if not arguments.left:
@@ -146,6 +153,7 @@ def main():
         buckets.setdefault((int(x // bucket), int(y // bucket)), []).append((x, y))
     farthest = (0.0, None)
     points = 0
+    sampled = []
     for site, row_x, row_y, length, lines in placed.rows:
         height = sites[site].height if site in sites else 0.0
         if height == 0.0:
@@ -157,6 +165,8 @@ def main():
             for step in range(steps):
                 x = row_x + min(step * arguments.step, length)
                 points += 1
+                if arguments.any_flop_taken:
+                    sampled.append((x, y))
                 nearest = math.inf
                 column, row = int(x // bucket), int(y // bucket)
                 for dx in (-2, -1, 0, 1, 2):
@@ -175,12 +185,119 @@ def main():
         if distance > arguments.reach:
             faults.append(f"a point of the rows lies {shown} from the nearest group, more than {arguments.reach:.0f} um")
 
+    if arguments.any_flop_taken and where is not None:
+        check_any_flop_taken(arguments, masters, makeup, clocks_present, sampled, faults)
+
     for fault in faults[:20]:
         print(f"spare cells: FAIL {fault}")
     if len(faults) > 20:
         print(f"spare cells: FAIL and {len(faults) - 20} more")
     print(f"spare cells: {'FAIL' if faults else 'PASS'} {placed.design}")
     sys.exit(1 if faults else 0)
+
+
+def member_centre(members, masters):
+    """Centre of a group's cells, as the reach counts it."""
+    return (sum(member.x + masters[member.master].width / 2 for member in members) / len(members),
+            sum(member.y + masters[member.master].height / 2 for member in members) / len(members))
+
+
+def check_any_flop_taken(arguments, masters, makeup, clocks_present, sampled, faults):
+    """Take each spare flop in turn and find the point of the rows farthest from a
+    group that still holds gates and a free flop of that flop's clock. A group
+    that keeps a flop of the clock counts from the centre of its other cells; a
+    group that loses its only one counts for no reach of that clock."""
+    bucket = arguments.reach
+    worst = (0.0, None, None, None)
+    for clock in sorted(clocks_present, key=str):
+        # Groups that count for the reach of this clock, with their centres
+        counted = {}
+        for number, (members, gates, flops) in makeup.items():
+            own = [member for member, flop_clock in flops if flop_clock == clock]
+            if gates and own and all(member.x is not None for member in members):
+                counted[number] = (member_centre(members, masters), own, members)
+        buckets = {}
+        for number, ((x, y), own, members) in counted.items():
+            buckets.setdefault((int(x // bucket), int(y // bucket)), []).append((number, x, y))
+
+        # The nearest and second nearest counted group of every point
+        first = []
+        nearest_group = []
+        second = []
+        near = {}
+        for index, (x, y) in enumerate(sampled):
+            d1, g1, d2 = math.inf, None, math.inf
+            column, row = int(x // bucket), int(y // bucket)
+            for dx in (-2, -1, 0, 1, 2):
+                for dy in (-2, -1, 0, 1, 2):
+                    for number, centre_x, centre_y in buckets.get((column + dx, row + dy), ()):
+                        distance = math.hypot(x - centre_x, y - centre_y)
+                        if distance < d1:
+                            d1, g1, d2 = distance, number, d1
+                        elif distance < d2:
+                            d2 = distance
+            first.append(d1)
+            nearest_group.append(g1)
+            second.append(d2)
+            near.setdefault(g1, []).append(index)
+        by_distance = sorted(range(len(sampled)), key=lambda index: -first[index])
+
+        # Take each flop of the clock in turn
+        tried = 0
+        missed = 0
+        clock_worst = (0.0, None, None)
+        for number, (centre, own, members) in sorted(counted.items()):
+            for flop in own:
+                tried += 1
+                left = [member for member in members if member is not flop]
+                moved = member_centre(left, masters) if len(own) > 1 else None
+
+                def distance_to(index, limit):
+                    if moved is None:
+                        return limit
+                    x, y = sampled[index]
+                    return min(limit, math.hypot(x - moved[0], y - moved[1]))
+
+                # Points whose nearest group was this one fall back on the next
+                farthest, at = 0.0, None
+                for index in near.get(number, ()):
+                    distance = distance_to(index, second[index])
+                    if at is None or distance > farthest:
+                        farthest, at = distance, index
+                # Every other point keeps its group, or comes nearer to this one
+                for index in by_distance:
+                    if at is not None and first[index] <= farthest:
+                        break
+                    if nearest_group[index] == number:
+                        continue
+                    distance = distance_to(index, first[index])
+                    if at is None or distance > farthest:
+                        farthest, at = distance, index
+                if at is None:
+                    continue
+                if farthest > arguments.reach:
+                    missed += 1
+                if clock_worst[1] is None or farthest > clock_worst[0]:
+                    clock_worst = (farthest, at, flop.name)
+        distance, at, name = clock_worst
+        if at is None:
+            faults.append(f"no spare flop of {clock} to take")
+            continue
+        shown = f"{distance:.1f} um" if distance != math.inf else f"more than {2 * bucket:.0f} um"
+        x, y = sampled[at]
+        print(f"spare cells: {tried} spare flops of {clock} taken one at a time, {missed} leaving a point farther than "
+              f"{arguments.reach:.0f} um; the farthest {shown} from a group with gates and a free {clock} flop, "
+              f"at ({x:.1f}, {y:.1f}), with {name} taken")
+        if distance > arguments.reach:
+            faults.append(f"with {name} taken, a point of the rows lies {shown} from the nearest group with gates "
+                          f"and a free {clock} flop, more than {arguments.reach:.0f} um")
+        if worst[1] is None or distance > worst[0]:
+            worst = (distance, (x, y), name, clock)
+    distance, where, name, clock = worst
+    if where is not None:
+        shown = f"{distance:.1f} um" if distance != math.inf else f"more than {2 * bucket:.0f} um"
+        print(f"spare cells: with any one spare flop taken, the farthest point lies {shown} from a group with gates "
+              f"and a free flop of the clock, at ({where[0]:.1f}, {where[1]:.1f}), with {name} ({clock}) taken")
 
 
 if __name__ == "__main__":

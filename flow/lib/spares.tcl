@@ -6,6 +6,15 @@ source flow/$level/setup.tcl
 source flow/$level/eco.tcl
 load_stage place
 
+# Spare flops of each clock in a group: one, unless the level's settings or
+# those of a later stepping ask for more
+if {![info exists spare_flops_per_clock]} {
+    set spare_flops_per_clock 1
+}
+if {![string is integer -strict $spare_flops_per_clock] || $spare_flops_per_clock < 1} {
+    error "spares: spare_flops_per_clock is $spare_flops_per_clock, not a whole number of at least 1"
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -87,11 +96,13 @@ for {set row 0} {$row < $rows} {incr row} {
     }
 }
 
-# Size the groups: one scan flop of each clock, then as many logic sets as
-# the share allows, some groups taking one set more. The share counts the
-# cell area at the end of the flow, which the clock trees and the repairs
-# make 10% larger than at placement in the quad and 12% in the top, whose
-# lane band takes some 2,000 hold cells after this stage.
+# Size the groups: spare_flops_per_clock scan flops of each clock, then as
+# many logic sets as the share allows, some groups taking one set more, so
+# that more flops leave fewer sets and the share stays the same. The share
+# counts the cell area at the end of the flow, which the clock trees and the
+# repairs make larger than at placement by spare_growth: 10% in A0's quad
+# and 12% in its top, whose lane band takes some 2,000 hold cells after this
+# stage.
 set clocks {}
 foreach chain $scan_chains {
     lappend clocks [lindex $chain 0]
@@ -108,12 +119,17 @@ set set_area 0.0
 foreach {name count} $spare_logic {
     set set_area [expr {$set_area + $count * [master_area $name]}]
 }
-set growth 1.15
-set fixed_area [expr {[llength $clocks] * [master_area $spare_flop] + [master_area $spare_tie]}]
+if {![info exists spare_growth]} {
+    set spare_growth 1.15
+}
+set fixed_area [expr {[llength $clocks] * $spare_flops_per_clock * [master_area $spare_flop] + [master_area $spare_tie]}]
 set total_sets [expr {max([llength $points], \
-    round(($spare_share * $cell_area * $growth - [llength $points] * $fixed_area) / $set_area))}]
+    round(($spare_share * $cell_area * $spare_growth - [llength $points] * $fixed_area) / $set_area))}]
 log_step [format "spares: %d groups on a %.1f x %.1f um grid, %d logic sets, for %.1f um2 of cells" \
     [llength $points] $step_x $step_y $total_sets $cell_area]
+if {$spare_flops_per_clock != 1} {
+    log_step "spares: $spare_flops_per_clock scan flops of each clock in every group"
+}
 
 # Find the clock nets that the spare flops join
 foreach clock $clocks {
@@ -232,12 +248,17 @@ foreach point $points {
         }
     }
 
+    # The first flop of a clock is spare_<group>_<clock>, each further one
+    # spare_<group>_f<copy>_<clock>, so that spare_*_<clock> finds them all
     foreach clock $clocks {
-        set flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_${group}_${clock}]
-        [$flop findITerm D] connect $low
-        [$flop findITerm CLK] connect $clock_net($clock)
-        lappend flops [list $flop $clock $x $y]
-        lappend members($group) $flop
+        for {set copy 0} {$copy < $spare_flops_per_clock} {incr copy} {
+            set name [expr {$copy == 0 ? "spare_${group}_${clock}" : "spare_${group}_f${copy}_${clock}"}]
+            set flop [odb::dbInst_create $block [$db findMaster $spare_flop] $name]
+            [$flop findITerm D] connect $low
+            [$flop findITerm CLK] connect $clock_net($clock)
+            lappend flops [list $flop $clock $x $y]
+            lappend members($group) $flop
+        }
     }
 
     foreach inst $members($group) {
@@ -270,6 +291,23 @@ foreach index [array names chain_length] {
     set longest [expr {max($longest, $chain_length($index))}]
 }
 log_step "spares: longest chain $longest flops, at most $scan_max_length"
+foreach clock $clocks {
+    set chain_count 0
+    set on_chains 0
+    foreach spec $scan_chains {
+        lassign $spec spec_clock first last
+        if {$spec_clock ne $clock} {
+            continue
+        }
+        for {set index $first} {$index <= $last} {incr index} {
+            incr chain_count
+            incr on_chains $chain_length($index)
+        }
+    }
+    log_step [format "spares: %d scan flops on the %d chains of %s, %d places left of %d" \
+        $on_chains $chain_count $clock [expr {$chain_count * $scan_max_length - $on_chains}] \
+        [expr {$chain_count * $scan_max_length}]]
+}
 
 # Hang each scan enable that still sits on the port's own net, the clock
 # gates' among them, on the branch of the nearest chained flop. The scan

@@ -157,7 +157,25 @@ proc build_clock_trees {} {
         }
     }
     move_pins $sinks $feed
-    clock_tree_synthesis -clk_nets [list [$feed getName]]
+
+    # Grow a tree behind each clock gate that clocks registers first, since
+    # the builder leaves the nets behind gates as they stand. The register
+    # tree built after it then counts each gate's own delay and balances it.
+    set gated_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+            lappend gated_nets [$gated getName]
+        }
+    }
+    if {[llength $gated_nets] > 0} {
+        clock_tree_synthesis -clk_nets $gated_nets {*}$::clock_tree_options
+        log_step "built trees behind [llength $gated_nets] clock gates"
+    }
+    clock_tree_synthesis -clk_nets [list [$feed getName]] {*}$::clock_tree_options
 
     # Branch to the quads from the trunk's end until the balance moves the branch
     set root [trunk_cell clock_quads $::trunk_buffer $end_x $end_y]

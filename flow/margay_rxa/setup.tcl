@@ -40,8 +40,16 @@ set top_signal_layer M7
 # Placement
 set place_density 0.60
 
+# Clock tree
+set clock_tree_options {}
+
 # Scan chains: clock, first and last chain index
 set scan_chains {
     {core_clk 0 43}
 }
 set scan_max_length 250
+
+# Settings of a later stepping
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne ""} {
+    source [file join [file dirname [info script]] $::env(STEPPING).tcl]
+}

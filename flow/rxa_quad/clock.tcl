@@ -9,5 +9,5 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_R
 
 # Build both trees from their ports
 proc build_clock_trees {} {
-    clock_tree_synthesis
+    clock_tree_synthesis {*}$::clock_tree_options
 }

@@ -31,9 +31,17 @@ set top_signal_layer M6
 # Placement
 set place_density 0.60
 
+# Clock tree
+set clock_tree_options {}
+
 # Scan chains: clock, first and last chain index
 set scan_chains {
     {rx_clk   0 11}
     {core_clk 12 15}
 }
 set scan_max_length 250
+
+# Settings of a later stepping
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne ""} {
+    source [file join [file dirname [info script]] $::env(STEPPING).tcl]
+}
