@@ -33,7 +33,12 @@ DONT_USE := DFFHQx4* SDF*
 DONT_TOUCH := *u_icg *u_events_spare_tie
 
 FLOW_LIB := flow/lib/common.tcl
-STAGE_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)"
+STAGE_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
+            STEPPING=$(STEPPING)
+
+# A later stepping (STEPPING=c0) adds the settings in flow/LEVEL/STEPPING.tcl to those of every stage
+STEPPING ?=
+stepping_file = $(if $(STEPPING),flow/$(1)/$(STEPPING).tcl)
 
 # Rewrite a stamp only when the content of its inputs changes
 define stamp
@@ -83,7 +88,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sha
 
 # Quad partition
 $(QUAD_DIR)/floorplan.sha: $(QUAD_DIR)/synth.v $(QUAD_SDC) $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/plan.tcl \
-                           flow/$(QUAD)/setup.tcl flow/$(QUAD)/floorplan.tcl flow/scan_replace.tcl FORCE
+                           flow/$(QUAD)/setup.tcl flow/$(QUAD)/floorplan.tcl flow/scan_replace.tcl \
+                           $(call stepping_file,$(QUAD)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_TOUCH))
 
 $(QUAD_DIR)/floorplan.odb: $(QUAD_DIR)/floorplan.sha
@@ -91,7 +97,8 @@ $(QUAD_DIR)/floorplan.odb: $(QUAD_DIR)/floorplan.sha
 	$(PNR_RUN) -log $(@D)/floorplan.log flow/lib/floorplan.tcl
 
 $(QUAD_DIR)/place.sha: $(QUAD_DIR)/floorplan.odb $(QUAD_SDC) $(FLOW_LIB) flow/lib/place.tcl \
-                       flow/$(QUAD)/setup.tcl flow/$(QUAD)/clock.tcl flow/$(QUAD)/eco.tcl flow/scan_stitch.tcl FORCE
+                       flow/$(QUAD)/setup.tcl flow/$(QUAD)/clock.tcl flow/$(QUAD)/eco.tcl flow/scan_stitch.tcl \
+                       $(call stepping_file,$(QUAD)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_TOUCH))
 
 $(QUAD_DIR)/place.odb: $(QUAD_DIR)/place.sha
@@ -116,7 +123,8 @@ $(QUAD_DIR)/$(QUAD)_SS.lib: $(QUAD_DIR)/$(QUAD).lef
 TOP_BLOCK_VIEWS := $(QUAD_DIR)/$(QUAD).lef
 
 $(TOP_DIR)/floorplan.sha: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_BLOCK_VIEWS) $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/plan.tcl \
-                          flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/scan_replace.tcl FORCE
+                          flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/scan_replace.tcl \
+                          $(call stepping_file,$(TOP)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_TOUCH))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
@@ -124,14 +132,16 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha
 	$(PNR_RUN) -log $(@D)/floorplan.log flow/lib/floorplan.tcl
 
 $(TOP_DIR)/place.sha: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) flow/lib/place.tcl \
-                      flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/eco.tcl flow/scan_stitch.tcl FORCE
+                      flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/eco.tcl flow/scan_stitch.tcl \
+                      $(call stepping_file,$(TOP)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_TOUCH))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha
 	$(call STAGE_ENV,$(TOP)) SDC=$(TOP_SDC) QUAD_DIR=$(QUAD_DIR) \
 	$(PNR_RUN) -log $(@D)/place.log flow/lib/place.tcl
 
-$(TOP_DIR)/groute.sha: $(TOP_DIR)/place.odb $(TOP_SDC) $(FLOW_LIB) flow/lib/groute.tcl flow/$(TOP)/setup.tcl FORCE
+$(TOP_DIR)/groute.sha: $(TOP_DIR)/place.odb $(TOP_SDC) $(FLOW_LIB) flow/lib/groute.tcl flow/$(TOP)/setup.tcl \
+                       $(call stepping_file,$(TOP)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_TOUCH))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
@@ -171,7 +181,8 @@ comma        := ,
 
 CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad coverage-top \
             quad-place quad-views early-quad equiv-quad floorplan-quad \
-            top-synth early-top top-place floorplan-top bench four-state
+            top-synth early-top top-place floorplan-top bench four-state \
+            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -248,6 +259,25 @@ ci-coverage-top: $(MACRO_LIB)
 ci-bench:
 	$(call ci_step,bench,BUILD_DIR=$(BUILD)/bench tests/run_bench.sh)
 
+# C0 sources and bench, its mutants, and its outputs against B1's
+quad_c0_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD)_c0.toml
+top_c0_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) -D quad_views=$(QUAD_DIR) \
+                  signoff/$(TOP)_c0.toml
+
+ci-design-c0: ci-quad-views $(MACRO_LIB)
+	$(call ci_step,design-c0,$(MAKE) --no-print-directory c0-source && \
+	    $(quad_c0_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD)_c0 && \
+	    $(top_c0_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP)_c0)
+
+ci-mutants-quad-c0: ci-design-c0
+	$(call ci_step,mutants-quad-c0,$(quad_c0_signoff) --only mutants --out $(CI_OUT)/$(QUAD)_c0-mutants)
+
+ci-mutants-top-c0: ci-design-c0
+	$(call ci_step,mutants-top-c0,$(top_c0_signoff) --only mutants --out $(CI_OUT)/$(TOP)_c0-mutants)
+
+ci-lockstep-c0: ci-design-c0
+	$(call ci_step,lockstep-c0,$(MAKE) --no-print-directory c0-lockstep)
+
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
 
@@ -323,7 +353,7 @@ top-handoff: top-gds top-final-views
 # One layout stage: level, stage, stage before
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb $$(LEVEL_SDC_$(1)) $$(LEVEL_BLOCKS_$(1)) $(LAYOUT_LIB) flow/lib/$(2).tcl \
-                        flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl FORCE
+                        flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $$(call stepping_file,$(1)) FORCE
 	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_TOUCH))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
@@ -369,12 +399,15 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 
 # Sign-off of every level and revision
 #
-# Builds A0 and B1 of both levels to GDS and views, then runs the sign-off
-# command on the four configurations, A0 beside B1: each quad first, then the
-# top on that quad's views, whose levels check reads the quad's run. Then the
-# project's own checks on A0 and on B1. Each part runs even when one before it
-# fails, and the target fails if any did. A run that ends open (every miss
-# listed in signoff/pending) counts as run.
+# Builds A0, B1 and C0 of both levels to GDS and views. A0 and B1 were signed
+# off in release 1.0, and their sign-off stands while their final netlists and
+# DEF are those of release 1.0 (runs/release-1.0.sha256); where one differs,
+# all four of their configurations run again. Then the sign-off command runs
+# on C0: each quad first, then the top on that quad's views, whose levels
+# check reads the quad's run. Then the project's own checks of each revision
+# that ran. Each part runs even when one before it fails, and the target fails
+# if any did. A run that ends open (every miss listed in signoff/pending)
+# counts as run. SIGNOFF_CONFIGS names the configurations to run instead.
 #
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 # SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
@@ -391,8 +424,12 @@ SIGNOFF_LOGS     := $(SIGNOFF_OUT)/logs
 SIGNOFF_RECORD   ?=
 SIGNOFF_RELEASE  ?=
 SIGNOFF_PARALLEL ?= 4
-SIGNOFF_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
-SIGNOFF_RUNS     := $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
+RELEASE_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
+C0_CONFIGS       := $(QUAD)_c0 $(TOP)_c0
+ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS)
+SIGNOFF_CONFIGS  ?= $(C0_CONFIGS)
+SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
+RELEASE_HASHES   := runs/release-1.0.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -409,6 +446,9 @@ SIGNOFF_ARGS_$(TOP)     = -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D
 SIGNOFF_ARGS_$(QUAD)_b1 = -D a0=$(QUAD_DIR) -D b1=$(B1_QUAD_DIR)
 SIGNOFF_ARGS_$(TOP)_b1  = -D a0=$(TOP_DIR) -D b1=$(B1_TOP_DIR) -D quad=$(B1_QUAD_DIR) \
                            -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_b1
+SIGNOFF_ARGS_$(QUAD)_c0 = -D a0=$(QUAD_DIR) -D quad=$(C0_BUILD)/$(QUAD)
+SIGNOFF_ARGS_$(TOP)_c0  = -D a0=$(TOP_DIR) -D quad=$(C0_BUILD)/$(QUAD) -D quad_views=$(C0_BUILD)/$(QUAD)/views \
+                           -D top=$(C0_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_c0
 
 # Print each run's verdict, and fail if a run failed
 define signoff_verdicts
@@ -422,15 +462,40 @@ exit $$status
 endef
 
 .PHONY: signoff signoff-release signoff-verdicts
-signoff: quad-handoff top-handoff b1 signoff/$(TOP).bumps.toml $(MACRO_LIB)
+signoff: quad-handoff top-handoff b1 c0 signoff/$(TOP).bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status); \
-	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
+	@status=0; configs="$(SIGNOFF_CONFIGS)"; \
+	if $(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
+	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
+	else \
+	    echo "signoff: A0 or B1 differs from release 1.0, so both are signed off again"; \
+	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check.log; \
+	    configs="$(RELEASE_CONFIGS) $$configs"; \
+	fi; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_CONFIGS="$$configs" signoff-runs; \
+	$(MAKE) --no-print-directory SIGNOFF_CONFIGS="$$configs" signoff-verdicts || status=1; \
+	case " $$configs " in *" $(QUAD) "*) \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    $(MAKE) --no-print-directory own-checks-b1 || status=1;; \
+	esac; \
+	case " $$configs " in *" $(QUAD)_c0 "*) \
+	    $(MAKE) --no-print-directory own-checks-c0 || status=1;; \
+	esac; \
 	exit $$status
+
+# Compare A0's and B1's final netlists and DEF with those of release 1.0,
+# whose build wrote the list with make release-hashes
+.PHONY: release-check release-hashes signoff-runs
+RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
+
+release-check:
+	sha256sum --check $(RELEASE_HASHES)
+
+release-hashes: quad-handoff top-handoff b1
+	sha256sum $(RELEASE_FILES) > $(RELEASE_HASHES)
+
+signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 
 signoff-verdicts:
 	$(call signoff_verdicts,$(SIGNOFF_RUNS))
@@ -452,8 +517,8 @@ $(SIGNOFF_LOGS)/$(1).status:
 	echo $$$$? > $$@; \
 	echo "signoff: $(1) ended at $$$$(date +%T): $$$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log | cut -c1-160)"
 endef
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config),$(config),$(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(config))))
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),--release,\
+$(foreach config,$(ALL_CONFIGS),$(eval $(call signoff_run,$(config),$(config),$(SIGNOFF_RECORD),$(SIGNOFF_OUT)/$(config))))
+$(foreach config,$(ALL_CONFIGS),$(eval $(call signoff_run,$(config)-release,$(config),--release,\
     $(SIGNOFF_OUT)/release/$(config))))
 
 # Each top reads the run of its own quad, its release run too. A release run
@@ -469,8 +534,10 @@ $(SIGNOFF_LOGS)/$(TOP).status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
 $(SIGNOFF_LOGS)/$(TOP)-release.status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
+$(SIGNOFF_LOGS)/$(TOP)_c0.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
+$(SIGNOFF_LOGS)/$(TOP)_c0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
 ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
-$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
+$(foreach config,$(ALL_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
 
 # The own checks of B1 on its final databases: the scan shift, flat timing,
@@ -616,9 +683,14 @@ own-strip-congestion:
 # B1 respin: patched sources, metal-only ECO stages and their sign-off
 include eco/b1.mk
 
-# Hand-off views of A0 and B1, each revision into a folder of its own
+# C0 stepping: B1 with the power changes, built beside A0 and B1
+include eco/c0.mk
+include tests/lockstep/lockstep.mk
+
+# Hand-off views of A0, B1 and C0, each revision into a folder of its own
 include flow/handoff.mk
 
-handoff: quad-handoff top-handoff b1
+handoff: quad-handoff top-handoff b1 c0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C0 HANDOFF_BUILD=$(C0_BUILD)
