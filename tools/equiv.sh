@@ -13,6 +13,9 @@ libraries=${EQUIV_LIBS:?}
 constants=${EQUIV_CONSTANTS:-}
 removed=${EQUIV_REMOVE_PORTS:-}
 budget=${EQUIV_BUDGET_S:-300}
+clock_gates=${EQUIV_CLOCK_GATES:-}
+blackboxes=${EQUIV_BLACKBOXES:-}
+strict_x=${EQUIV_STRICT_X:-0}
 threads=${THREADS:-4}
 synth=${SYNTH:-gatesyn}
 checker=${EQUIV:-eqcheck}
@@ -41,6 +44,9 @@ for library in $libraries; do
 done
 for port in $removed; do
   reference_options+=(--remove-port "$port")
+done
+for box in $blackboxes; do
+  reference_options+=(--blackbox "$box")
 done
 source_paths=()
 for source in $sources; do
@@ -76,10 +82,12 @@ with open(target, 'w') as handle:
 EOF
 [ $? -eq 0 ] || exit 1
 
-# Let an x of the reference take any value where the findings name one
+# Let an x of the reference take any value where the findings name one.
+# EQUIV_STRICT_X=1 keeps the stricter rule, under which the netlist must
+# agree for every value of such an x.
 grep -vE '^(file|wire|module|memory|box) ' "$folder/in/findings.txt" | sed 's/^/equivalence: finding /'
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/findings.txt"; then
+if [ "$strict_x" != 1 ] && grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/in/findings.txt"; then
   golden_x=dont_care
 fi
 echo "equivalence: golden_x $golden_x"
@@ -115,6 +123,13 @@ done
     echo "constants: {$constant_map}"
   fi
   echo "hints: ['in/stages']"
+  # A gate with the word enables stands for the enable of its flops
+  case "$clock_gates" in
+    "") ;;
+    enables) echo "clock_gates: as_enables" ;;
+    cells) echo "clock_gates: as_cells" ;;
+    *) echo "clock_gates: $clock_gates" ;;
+  esac
   echo "budget_wall_s: $budget"
   echo "threads: $threads"
   echo "report_json: 'report.json'"
