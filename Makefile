@@ -182,7 +182,7 @@ comma        := ,
 CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad coverage-top \
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state \
-            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0
+            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -259,7 +259,7 @@ ci-coverage-top: $(MACRO_LIB)
 ci-bench:
 	$(call ci_step,bench,BUILD_DIR=$(BUILD)/bench tests/run_bench.sh)
 
-# C0 sources and bench, its mutants, and its outputs against B1's
+# C0 sources and bench, its mutants, and its outputs and RTL against B1's
 quad_c0_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD)_c0.toml
 top_c0_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) -D quad_views=$(QUAD_DIR) \
                   signoff/$(TOP)_c0.toml
@@ -277,6 +277,9 @@ ci-mutants-top-c0: ci-design-c0
 
 ci-lockstep-c0: ci-design-c0
 	$(call ci_step,lockstep-c0,$(MAKE) --no-print-directory c0-lockstep)
+
+ci-equiv-c0: ci-design-c0
+	$(call ci_step,equiv-c0,$(MAKE) --no-print-directory c0-equiv)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
@@ -685,6 +688,7 @@ include eco/b1.mk
 
 # C0 stepping: B1 with the power changes, built beside A0 and B1
 include eco/c0.mk
+include eco/c0-equiv.mk
 include tests/lockstep/lockstep.mk
 
 # Hand-off views of A0, B1 and C0, each revision into a folder of its own
