@@ -265,7 +265,7 @@ top_c0_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) -D
                   signoff/$(TOP)_c0.toml
 
 ci-design-c0: ci-quad-views $(MACRO_LIB)
-	$(call ci_step,design-c0,$(MAKE) --no-print-directory c0-source && \
+	$(call ci_step,design-c0,$(MAKE) --no-print-directory b1-source c0-source && \
 	    $(quad_c0_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD)_c0 && \
 	    $(top_c0_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP)_c0)
 
@@ -278,7 +278,9 @@ ci-mutants-top-c0: ci-design-c0
 ci-lockstep-c0: ci-design-c0
 	$(call ci_step,lockstep-c0,$(MAKE) --no-print-directory c0-lockstep)
 
-ci-equiv-c0: ci-design-c0
+# The lockstep bench and the proof both check the patched sources, so they run
+# one after the other
+ci-equiv-c0: ci-lockstep-c0
 	$(call ci_step,equiv-c0,$(MAKE) --no-print-directory c0-equiv)
 
 ci-four-state:

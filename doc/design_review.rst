@@ -4,8 +4,10 @@ Margay-RXA design review
 Each row below is a finding against the plan, with the concrete case that
 showed it, the fix that the design took and what covers the case now.
 Findings 1 to 11 came from the first reading of the plan against the
-requirements, and 12 to 16 from the second. A later change to the
-architecture is read the same way, and its findings are added to this table.
+requirements, and 12 to 16 from the second. Findings C1 to C5 came from the
+reading of the plan's section Revision C0 before C0 was built. A later change
+to the architecture is read the same way, and its findings are added to this
+table.
 
 Bench runs are named by their test (``test=latency``), flow runs by their
 record in runs/ and their time of 2026-12-20, and the project's own checks by
@@ -225,3 +227,64 @@ is missing.
        A0 databases on 2026-12-21 (runs/b1-eco.rst): 17 spares in the quad
        and 12 in the top, both proved equivalent to the B1 RTL, with 121.6 ps
        of the reserve left on the read-address paths.
+   * - C1
+     - A C0 that stopped its hunter while flit lock holds would, at lock
+       count 1, deliver a flit whose L0 data carries the marker at another
+       offset and keep lock, where B1 drops lane lock, relocks, flushes the
+       link and sets the sticky flag. No bench run puts a marker into L0
+       data, and the sign-off's equivalence compares C0 only with its own
+       RTL.
+     - serious
+     - C0 must equal B1 at every port in every cycle of functional mode, but
+       for the don't-cares that the interface specification names.
+       ``HUNT_OFFSETS`` stays 64 and the hunter compares every offset in
+       every cycle; only its match registers stand still while they hold
+       zeros.
+     - The lockstep bench (``make c0-lockstep``), whose run ``marker`` puts
+       the marker at another offset into L0 data at lock counts 1 and 4, and
+       the equivalence of each C0 level with B1's RTL. The planted bug of the
+       lockstep bench, a hunter that starts no candidate while locked, fails
+       the runs ``marker``, ``relock``, ``lock`` and ``errors``
+       (runs/release-1.1.rst).
+   * - C2
+     - A new ``ID`` value fails the locked model's ``test=config``, a
+       reserved ``EVENTS`` bit fails the B1 bench's check of bits 31 to 9,
+       and a new address breaks the rule that an unmapped address is
+       malformed, so software could not be given a way to tell C0 from B1.
+     - serious
+     - C0 can't be told from B1 at its ports. The switch's own stepping
+       identifier tells them apart, and the interface specification and the
+       integration notes say so.
+     - The locked bench, all twelve runs, passes on C0's RTL in the release
+       1.1 sign-off (runs/release-1.1.rst).
+   * - C3
+     - The top's clock tree draws 6.4 of its 46.2 mW, but it is built after
+       placement, so a clock gate or a buffer size judged at placement reads
+       near zero and would count as a failed attempt at the power goal.
+     - serious
+     - Clock ideas are judged on the clock tree stage's database with the
+       workload's activity, and the kept set on the routed sign-off power.
+     - runs/power-recovery.rst, which lists each clock idea with its power
+       at the clock tree stage.
+   * - C4
+     - A0 places about 2,285 um2 of cells beside the quad's four macros
+       (52.1%). With the outline frozen, the floorplan check's 52% within 2
+       points allows 2,154 to 2,401 um2, so removing more than about 130 um2
+       from a quad fails it.
+     - serious
+     - The plan derives the window (section Revision C0), and every quad
+       idea was judged against it at placement. No logic is added to fill
+       it.
+     - The floorplan check at each C0 quad placement: 52.0% in the release
+       1.1 build.
+   * - C5
+     - With one flop taken from any of twelve A0 top groups that were
+       tried, the farthest point lies 20.4 to 28.1 um from a group, so the
+       same own check in the release 1.1 run would fail on A0.
+     - serious
+     - The rule is C0's own check only (``scripts/spare_cells.py
+       --any-flop-taken`` in ``make own-checks-c0``). A0 and B1 keep their
+       checks as released.
+     - The rule's run on A0's final databases fails both levels, as its bad
+       input (40.2 um in the top, 39.1 um in the quad, runs/own-checks.rst),
+       and passes on C0 (18.4 um and 18.9 um).

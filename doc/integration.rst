@@ -315,8 +315,8 @@ flops in the top and 208 in a quad, spare flops included.
 Views
 -----
 
-``make handoff`` builds both revisions and collects the views of each into
-``build/handoff/A0`` and ``build/handoff/B1``. For one revision alone,
+``make handoff`` builds the three revisions and collects the views of each
+into ``build/handoff/A0``, ``build/handoff/B1`` and ``build/handoff/C0``. For one revision alone,
 ``make handoff-views`` takes ``HANDOFF_REV`` (``A0`` by default) and
 ``HANDOFF_BUILD``, the build folder that holds its routed levels.
 ``SHA256SUMS`` in each folder lists the checksum of each view.
@@ -397,3 +397,45 @@ No register names the revision, and the ``ID`` register is the same in both.
 Software that needs to know can rely on ``EVENTS`` bit 8, which reads 0 at
 all times on A0. The interface specification (Margay-RXA interface, Revision
 B1) gives the exact behaviour.
+
+C0
+~~
+
+Revision C0 is a full-layer stepping with B1's function and less power. You
+place it as you place A0: the outline, the pins and their order, the supply
+pins and straps, the clocks, the port budgets and the scan ports are A0's,
+and the sign-off of each C0 level checks its ports, pins, pin order and
+outline against A0's routed layout. The abstract and the pin map above
+therefore serve C0 too. Its cells, wires and timing views are its own, so you
+take C0's GDS, netlists, SPEF, Liberty and SDC from ``build/handoff/C0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 and B1
+     - C0
+   * - workload power of the block
+     - 130.0 mW
+     - C0_POWER
+   * - static IR drop in the top, worst alignment of the bumps
+     - 1.23% (VSS)
+     - C0_IR
+   * - static IR drop in a quad
+     - 0.78%
+     - C0_QIR
+   * - setup slack at SS, top and quad
+     - +20.1 ps and +128.6 ps
+     - C0_SETUP
+   * - hold slack at FF, top and quad
+     - +12.8 ps and +9.5 ps
+     - C0_HOLD
+
+The power and IR figures are estimates, because they count each register
+file at the specification's 1.5 mW.
+
+Software can't tell C0 from B1: the ``ID`` register and every reserved bit
+are B1's, and ``EVENTS`` bit 8 is B1's sticky flag. If your firmware must know
+the stepping, read the switch's own stepping identifier. The interface
+specification (Margay-RXA interface, Revision C0) names the output values
+that carry no information and may differ from B1's.

@@ -815,3 +815,33 @@ A0 software and its register checks run on B1 as they are. On A0, ``EVENTS``
 bit 8 reads 0 at all times. Software written for B1 can therefore read and
 clear the flag on either revision, and on A0 it never sees a loss. The
 threshold change cannot be seen in a register.
+
+Revision C0
+-----------
+
+C0 is a later full-layer stepping with the function of B1. Every port,
+register, address and reset value is B1's, and so is every output in every
+cycle in functional mode, except the values that carry no information:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - don't care while
+   * - ``flit_data``, ``flit_link``, ``flit_beat``, ``flit_cw_start``,
+       ``flit_cw_end``
+     - ``flit_valid`` is low
+   * - ``cfg_out_data``, ``cfg_out_last``
+     - ``cfg_out_valid`` is low
+   * - ``scan_out``
+     - ``scan_en`` is low (the chains hold C0's own spare flops)
+
+No other output may differ from B1's. C0 of release 1.1 also drives the
+don't-care values as B1 does, because every register keeps its B1 value, but
+a later stepping may change them.
+
+Software can't tell C0 from B1. The ``ID`` register reads ``32'h4D52_5841``,
+``EVENTS`` bit 8 is the sticky flag of B1 and bits 31 to 9 read 0, and an
+unmapped address still makes a packet malformed, so a revision field or a new
+register would break software that checks B1. The switch's own stepping
+identifier tells C0 from B1.

@@ -14,6 +14,8 @@ plan does not repeat its tables.
 The block is built in ASAP7 at a 1.0 GHz core clock as four hardened quad
 partitions under a top. Revision A0 is closed with spare cells in place, and
 B1 is a metal-only respin that builds two small functions from those spares.
+C0 is a later full-layer stepping with B1's function and less power
+(section Revision C0).
 
 .. list-table::
    :header-rows: 1
@@ -1526,6 +1528,125 @@ The A0 testbench passes all eleven runs on the B1 RTL. The lock and errors
 runs count a few more flushes, because the park timeout follows the same fill
 flag and now fires above 24 words. A twelfth run, ``respin``, is added to
 the testbench for the new behaviour.
+
+Revision C0
+-----------
+
+C0 is a full-layer stepping that does what B1 does, cycle for cycle at every
+port in functional mode, and draws less power in the workload. The chip sees
+it as it sees A0: the outline, the pins and their order, the supply contract,
+the clocks, the port budgets and the scan ports stay. Software can't tell C0
+from B1, because the ID register and the reserved bits are those of B1 (see
+the interface specification, section Revision B1). The switch's own stepping
+identifier tells the two apart.
+
+C0's RTL is B1's with the patch ``eco/c0-rtl.patch``, and ``make c0-source``
+builds it into ``build/c0/source`` with B1's bench. ``make c0`` lays out both
+levels from synthesis, with the flow of A0 and the settings of
+``flow/rxa_quad/c0.tcl`` and ``flow/margay_rxa/c0.tcl``, into ``build/c0``.
+Its sign-off configurations are ``signoff/rxa_quad_c0.toml`` and
+``signoff/margay_rxa_c0.toml``, whose locked limits add a workload power of at
+most 117.0 mW for the whole block, 10% under the 130.0 mW of release 1.0.
+
+Power changes
+~~~~~~~~~~~~~
+
+Each change holds a register that the workload loads with a value it already
+holds, or with nothing that is read. Every changed register keeps its name and
+takes the same value as in B1 in every cycle, so the changes are clock gates
+in front of registers and nothing else. The shares are those of release 1.0's
+sign-off (runs/power-recovery.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gate
+     - share attacked in release 1.0
+   * - row staging
+     - the staging words of each link, 64 bits each (4,864 flops)
+     - one gate a word, on its load (76 gates)
+     - 10.8 mW of the top, 6.0 mW of it in the flops' clock pins. At x16
+       no staging word is ever loaded.
+   * - reassembly
+     - R0 (1,024 flops)
+     - one gate, open when R0 reads a row or follows the write data
+     - 3.1 mW of flops in R0 and R1
+   * - reassembly
+     - R1 (1,024 flops)
+     - one gate, closed while the second beat is out
+     -
+   * - lane front end
+     - the hunter's marker and complement matches, 128 a lane
+     - one gate for eight offsets, open while a match of theirs is seen or
+       held (8 gates a lane)
+     - 0.62 mW a quad in flops that hold zeros in L0 data
+   * - FIFO write side
+     - the tag array, 2 x 64 flops a lane
+     - one gate for eight entries, open on a write to one of them (8 gates
+       a lane)
+     - 0.48 mW a quad
+   * - clock tree, top
+     - the trees behind the new gates
+     - built before the register tree, which then balances each gate's own
+       delay
+     -
+
+A gate with a single enable for a whole register, rather than one for each
+64-bit word, serves R0 and R1 better: 32 small gated trees cost 2.2 mW more
+in the clock tree than two large ones. The hunter keeps comparing all 64
+offsets in every cycle, because a locked lane keeps searching for a competing
+alignment, and ``HUNT_OFFSETS`` stays 64. Only the matches' registers stand
+still while they hold zeros.
+
+Ideas that were judged and dropped are listed with their figures in
+runs/power-recovery.rst.
+
+Quad area
+~~~~~~~~~
+
+The quad's outline is frozen at 129.36 x 50.76 um. Its core is 127.17 x 48.6
+um (6,180.5 um2), and the four register files take 936.3 um2 of it. The
+floorplan check accepts a placed utilization of 52% within 2 points, so the
+cells beside the macros must take between 0.50 x 6,180.5 - 936.3 = 2,153.9
+um2 and 0.54 x 6,180.5 - 936.3 = 2,401.2 um2. A0 placed about 2,285 um2
+(52.1%). C0 adds 64 clock gates and removes the tag array's enable
+multiplexers, and places 52.0%, so every quad idea was judged against this
+window at placement.
+
+Spares
+~~~~~~
+
+C0 keeps A0's spare grid and gives every group two scan flops of each clock
+in place of one, and correspondingly fewer gate sets, so that the share stays
+about 2.5%. A metal-only change of C0 can then take any one spare flop and
+leave every point of the rows within 20 um of a group with free gates and a
+free flop of that clock, which B1 could not do in the top (section B1 respin).
+The extra flops join the scan chains of their clocks, which stay within 250
+flops and within the same scan ports: the top's 44 chains hold 10,425 flops
+and the quad's 16 hold 3,037.
+
+Verification
+~~~~~~~~~~~~
+
+C0 runs B1's bench, all twelve runs. The bench alone can't see every
+difference (no run puts a marker at another offset into L0 data), so C0 is
+also compared with B1 directly:
+
+- the equivalence checker proves C0's RTL, synthesized, equal to C0's own
+  RTL and to B1's, with the new clock gates read as enables
+  (``make c0-equiv``). The registers are not paired by name, because the
+  checker counts the latch in each gate as a register that B1 lacks, so the
+  proof shows that every power-up of C0 acts as some power-up of B1 at every
+  port;
+- the lockstep bench (``make c0-lockstep``) runs B1's and C0's RTL side by
+  side on every locked run and on runs of its own, and compares every output
+  in every core cycle except the don't-care values named in the interface
+  specification (section Revision C0). Its own runs relock a lane at a new
+  offset, put a marker at another offset into L0 data at lock counts 1 and 4,
+  drop flit lock in L0, run at +300 and -300 ppm, reset each domain alone in
+  traffic, and soft-reset a quad with its receive clock stopped.
 
 Measured figures
 ----------------

@@ -17,6 +17,12 @@ four-state checks on B1's final databases and patched RTL into
 the changes left free (``--left``: every input but clock and scan still on
 its group's tie net), a group that has lost its gates or its flop of a clock
 counts for no reach, and the rows in ``signoff/pending`` start with ``b1_``.
+``own-checks-c0`` runs every check on C0's final databases and RTL into
+``$(BUILD)/own-checks-c0``, with rows that start with ``c0_``. Its spare check
+adds C0's rule (``--any-flop-taken``): each spare flop is taken in turn, and
+every point of the rows must still lie within 20 um of a group with gates and
+a free flop of that flop's clock. A group that keeps a flop of the clock
+counts from the centre of its other cells.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +237,14 @@ Each check was run once on an input made bad on purpose from the quad of
    * - spare cells, free spares (``--left``)
      - the B1 top
      - failed at 25.8 um, as above
+   * - spare cells, any one flop taken (``--any-flop-taken``)
+     - A0's final databases, which equal release 1.0's byte for byte
+       (runs/release-1.0.sha256)
+     - failed at both levels: in the top 92 of the 94 flops leave a point
+       farther than 20 um, the worst 40.2 um at (1.1, 128.9) with
+       ``spare_71_core_clk`` taken; in the quad every flop does, the worst
+       39.1 um at (1.1, 1.2) with ``spare_0_core_clk`` or ``spare_0_rx_clk``
+       taken
    * - B1 reserve
      - 150 ps of setup uncertainty
      - every lane failed, lane 1 at +54.8 ps
