@@ -405,9 +405,10 @@ Revision C0 is a full-layer stepping with B1's function and less power. You
 place it as you place A0: the outline, the pins and their order, the supply
 pins and straps, the clocks, the port budgets and the scan ports are A0's,
 and the sign-off of each C0 level checks its ports, pins, pin order and
-outline against A0's routed layout. The abstract and the pin map above
-therefore serve C0 too. Its cells, wires and timing views are its own, so you
-take C0's GDS, netlists, SPEF, Liberty and SDC from ``build/handoff/C0``.
+outline against A0's routed layout. C0's abstract (``margay_rxa.lef``)
+equals A0's byte for byte, so the pin map above serves C0 too. Its cells,
+wires and timing views are its own, so you take C0's GDS, netlists, SPEF,
+Liberty and SDC from ``build/handoff/C0``.
 
 .. list-table::
    :header-rows: 1
@@ -417,19 +418,19 @@ take C0's GDS, netlists, SPEF, Liberty and SDC from ``build/handoff/C0``.
      - C0
    * - workload power of the block
      - 130.0 mW
-     - C0_POWER
+     - 115.1 mW
    * - static IR drop in the top, worst alignment of the bumps
      - 1.23% (VSS)
-     - C0_IR
+     - 1.11% (VSS)
    * - static IR drop in a quad
      - 0.78%
-     - C0_QIR
+     - 0.76%
    * - setup slack at SS, top and quad
-     - +20.1 ps and +128.6 ps
-     - C0_SETUP
+     - +20.1 ps and +128.6 ps (A0)
+     - +35.0 ps and +99.1 ps
    * - hold slack at FF, top and quad
-     - +12.8 ps and +9.5 ps
-     - C0_HOLD
+     - +12.8 ps and +9.5 ps (A0)
+     - +10.1 ps and +9.1 ps
 
 The power and IR figures are estimates, because they count each register
 file at the specification's 1.5 mW.

@@ -1553,8 +1553,8 @@ Power changes
 
 Each change holds a register that the workload loads with a value it already
 holds, or with nothing that is read. Every changed register keeps its name and
-takes the same value as in B1 in every cycle, so the changes are clock gates
-in front of registers and nothing else. The shares are those of release 1.0's
+takes the same value as in B1 in every cycle, so the RTL changes are clock
+gates in front of registers and nothing else. The shares are those of release 1.0's
 sign-off (runs/power-recovery.rst).
 
 .. list-table::
@@ -1586,7 +1586,7 @@ sign-off (runs/power-recovery.rst).
      - the tag array, 2 x 64 flops a lane
      - one gate for eight entries, open on a write to one of them (8 gates
        a lane)
-     - 0.48 mW a quad
+     - 1.56 mW a quad, 0.61 mW of it in the tag flops
    * - clock tree, top
      - the trees behind the new gates
      - built before the register tree, which then balances each gate's own
@@ -1594,14 +1594,42 @@ sign-off (runs/power-recovery.rst).
      -
 
 A gate with a single enable for a whole register, rather than one for each
-64-bit word, serves R0 and R1 better: 32 small gated trees cost 2.2 mW more
-in the clock tree than two large ones. The hunter keeps comparing all 64
-offsets in every cycle, because a locked lane keeps searching for a competing
-alignment, and ``HUNT_OFFSETS`` stays 64. Only the matches' registers stand
-still while they hold zeros.
+64-bit word, serves R0 and R1 better: with 32 small gated trees the top's
+cells drew 2.2 mW more at the clock tree stage than with two large ones. The
+hunter keeps comparing all 64 offsets in every cycle, because a locked lane
+keeps searching for a competing alignment, and ``HUNT_OFFSETS`` stays 64. Only
+the matches' registers stand still while they hold zeros.
 
 Ideas that were judged and dropped are listed with their figures in
 runs/power-recovery.rst.
+
+.. list-table:: C0 in the release 1.1 run (runs/release-1.1.rst)
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - C0
+   * - workload power of the block (estimate)
+     - 130.0 mW
+     - 115.1 mW
+   * - top's own cells
+     - 46.2 mW
+     - 36.6 mW
+   * - each quad's cells
+     - 9.0 mW
+     - 7.6 mW
+   * - setup at SS, quad and top
+     - +128.6 ps, +20.1 ps
+     - +99.1 ps, +35.0 ps
+   * - hold at FF, quad and top
+     - +9.5 ps, +12.8 ps
+     - +9.1 ps, +10.1 ps
+   * - static IR drop, quad and top (estimates)
+     - 0.78%, 1.23%
+     - 0.76%, 1.11%
+   * - respin reserve, worst lane
+     - 292.0 ps
+     - 218.9 ps
 
 Quad area
 ~~~~~~~~~
@@ -1611,9 +1639,8 @@ um (6,180.5 um2), and the four register files take 936.3 um2 of it. The
 floorplan check accepts a placed utilization of 52% within 2 points, so the
 cells beside the macros must take between 0.50 x 6,180.5 - 936.3 = 2,153.9
 um2 and 0.54 x 6,180.5 - 936.3 = 2,401.2 um2. A0 placed about 2,285 um2
-(52.1%). C0 adds 64 clock gates and removes the tag array's enable
-multiplexers, and places 52.0%, so every quad idea was judged against this
-window at placement.
+(52.1%). C0 adds 64 clock gates and their enables to each quad and places
+52.0%. Every quad idea was judged against this window at placement.
 
 Spares
 ~~~~~~

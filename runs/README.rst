@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow that decided something, on 2026-12-20 and,
-from 00:01 on, on 2026-12-21, with the RTL of that hour. The runs up to 17:31 have ``HUNT_OFFSETS`` at 16, and
+from 00:01 on, on 2026-12-21, with the RTL of that hour. The C0 rows, from
+18:59 on 2026-12-21, run C0's RTL of that hour. The runs up to 17:31 have ``HUNT_OFFSETS`` at 16, and
 those of 17:52 and later at 64. Up to global placement, timing is at the
 slow corner on estimated parasitics, with ideal clocks, so hold is before
 any repair. From the clock tree on, WNS and TNS are setup at SS and hold is
@@ -552,6 +553,116 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,489
      - ``release-1.0.rst``, ``b1-eco.rst``
+   * - 18:59
+     - top
+     - global placement, C0 first gates
+     - 588.8 x 130.4
+     - +71.6
+     - 0
+     - -8.1
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:14
+     - top
+     - global placement, three placement settings
+     - 588.8 x 130.4
+     - -392.3 to +79.0
+     -
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:19
+     - quad
+     - global placement, hunter gates
+     - 129.36 x 50.76
+     - +112.1
+     - 0
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:27
+     - top
+     - clock tree, gated trees with the register tree
+     - 588.8 x 130.4
+     - -31.7
+     - -427.2
+     - -117.5
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:33
+     - top
+     - global placement, crossbar feed gates
+     - 588.8 x 130.4
+     - -743.4
+     - -139,207.0
+     -
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:34
+     - quad
+     - clock tree, three tree and sizing settings
+     - 129.36 x 50.76
+     - +71.0 to +91.6
+     - 0
+     - +14.9 to +15.0
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:47
+     - top
+     - clock tree, gated trees first
+     - 588.8 x 130.4
+     - +8.7
+     - 0
+     - +14.0
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:47
+     - top
+     - clock tree, one gate each for R0 and R1
+     - 588.8 x 130.4
+     - +0.1
+     - 0
+     - +13.2
+     -
+     -
+     -
+     - ``power-recovery.rst``
+   * - 19:49
+     - quad
+     - final, C0
+     - 129.36 x 50.76
+     - +98.3
+     - 0
+     - +9.1
+     -
+     - 0
+     - 3,421
+     - ``release-1.1.rst``
+   * - 20:34
+     - top
+     - final, C0 with the spares sized for its growth
+     - 588.8 x 130.4
+     - +34.7
+     - 0
+     - +10.5
+     -
+     - 0
+     - 39,442
+     - ``release-1.1.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -573,6 +684,12 @@ figures equal to those of runs/signoff.csv. Overflow counts tracks
 over the capacity that the flow's global route keeps after its 25% reserve;
 every such edge had free tracks.
 
+The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
+(``power-recovery.rst``, where each idea's power stands beside its timing)
+and the final databases of the project's working build, which the release
+1.1 run of commit 8a65e0d (20:36 to 21:07) built again byte for byte
+(``release-1.1.rst``). Their DRC column counts the router's markers.
+
 The pictures are drawn from the DEF files of a release run by the scripts
 that ``make pictures`` runs, and copied here. ``margay_rxa-routed.png`` comes
 from the release run of commit 3ced7f0, and drawn again from the release 1.0
@@ -583,3 +700,6 @@ and ``margay_rxa-routed.png`` (the top's cell density after placement and
 after the routed repair, with the lane band under the quads) and
 ``margay_rxa-congestion.png`` (the overflow of the top's last global route
 against the reduced capacity, yellow to red for one to six tracks over).
+``margay_rxa_c0-routed.png`` and ``rxa_quad_c0-route.png`` are drawn the same
+way from C0's routed databases of the working build: the top's density from
+the DEF of the routed repair, before fill, and the quad from its final DEF.

@@ -189,6 +189,39 @@ show no register of the receive clocks, while flat timing counts them from
 the mean arrival of the quads' registers, 160 ps later at SS. The top's setup
 repair now aims 200 ps past these budgets, and the release run reads +11.9 ps.
 
+Results of the release 1.1 run (C0)
+-----------------------------------
+
+``make own-checks-c0`` ran after the sign-off runs, on C0's final databases
+and RTL, and every check passed with no row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 16 chains in the quad with 3,037 scan flops, 108 in the top with its
+       quads (10,426 of the top's own scan flops), every chain traced and
+       shifted
+   * - flat timing
+     - setup +26.1 ps at SS, hold +27.4 ps at SS and +10.5 ps at FF
+   * - SLVT share
+     - quad 4.7% (955 of 20,170 cells), top 5.2% (3,865 of 73,841)
+   * - spare cells, any one flop taken
+     - quad 2.62% of the cells, every point within 18.9 um of a group, and
+       within 18.9 um of a group with a free flop of its clock whichever
+       spare flop is taken; top 2.69%, 18.4 um and 18.4 um
+   * - respin reserve
+     - every lane keeps 120 ps at SS: 248.0, 251.1, 228.9 and 218.9 ps
+   * - strip congestion
+     - no overflow in the full-capacity route of the top
+   * - four-state
+     - no control output unknown after reset
+
+The same checks on the project's working build, whose C0 netlists and DEF
+equal the release run's byte for byte, gave the same figures at 22:44.
+
 Strip congestion
 ----------------
 
