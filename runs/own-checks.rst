@@ -192,8 +192,9 @@ repair now aims 200 ps past these budgets, and the release run reads +11.9 ps.
 Results of the release 1.1 run (C0)
 -----------------------------------
 
-``make own-checks-c0`` ran after the sign-off runs, on C0's final databases
-and RTL, and every check passed with no row in ``signoff/pending``:
+``make own-checks-c0`` ran after the sign-off runs (23:42 to 23:46), on C0's
+final databases and RTL, and every check passed with no row in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

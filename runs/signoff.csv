@@ -32,6 +32,24 @@ margay_rxa_b1,setup_slack_ns,0.018218
 margay_rxa_b1,synth_cells,37648
 margay_rxa_b1,timed_endpoints,48580
 margay_rxa_b1,wire_length_um,908033
+margay_rxa_c0,bench_flit_bytes_per_cycle,128
+margay_rxa_c0,bench_latency_cycles,21
+margay_rxa_c0,bench_respin_backlog_words,22
+margay_rxa_c0,bench_respin_latency_cycles,20
+margay_rxa_c0,bench_respin_threshold_latency_cycles,19
+margay_rxa_c0,cell_area_um2,9253.14
+margay_rxa_c0,core_area_um2,75073.3
+margay_rxa_c0,die_area_um2,76779.5
+margay_rxa_c0,excepted_endpoints,22
+margay_rxa_c0,exceptions,7
+margay_rxa_c0,hold_slack_ns,0.010069
+margay_rxa_c0,max_delays_ns,1.8
+margay_rxa_c0,period_ns,1
+margay_rxa_c0,power_mw,115.121
+margay_rxa_c0,setup_slack_ns,0.035005
+margay_rxa_c0,synth_cells,33068
+margay_rxa_c0,timed_endpoints,48925
+margay_rxa_c0,wire_length_um,898201
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -65,3 +83,21 @@ rxa_quad_b1,setup_slack_ns,0.128666
 rxa_quad_b1,synth_cells,16897
 rxa_quad_b1,timed_endpoints,13289
 rxa_quad_b1,wire_length_um,97953.4
+rxa_quad_c0,bench_flit_bytes_per_cycle,128
+rxa_quad_c0,bench_latency_cycles,21
+rxa_quad_c0,bench_respin_backlog_words,22
+rxa_quad_c0,bench_respin_latency_cycles,20
+rxa_quad_c0,bench_respin_threshold_latency_cycles,19
+rxa_quad_c0,cell_area_um2,2448.27
+rxa_quad_c0,core_area_um2,6180.46
+rxa_quad_c0,die_area_um2,6566.31
+rxa_quad_c0,excepted_endpoints,2022
+rxa_quad_c0,exceptions,28
+rxa_quad_c0,hold_slack_ns,0.00911
+rxa_quad_c0,max_delays_ns,1
+rxa_quad_c0,period_ns,1
+rxa_quad_c0,power_mw,13.6352
+rxa_quad_c0,setup_slack_ns,0.099117
+rxa_quad_c0,synth_cells,16709
+rxa_quad_c0,timed_endpoints,13457
+rxa_quad_c0,wire_length_um,99710.6
