@@ -255,7 +255,7 @@ output in every core cycle but the don't-cares:
 locked lane's hunter starts no candidate) to a copy of C0 and passed by
 failing four runs::
 
-    c0-lockstep-planted: PASS, the planted difference was caught in 4 of 19 runs: lock errors relock marker (poppy, 33 s in all)
+    c0-lockstep-planted: PASS, the planted difference was caught in 4 of 19 runs: lock errors relock marker
     LOCKSTEP FAIL: st_lane_lock differs at core_clk cycle 241 (241.500 ns): B1 16'hfff7, C0 16'hffff
 
 ``make c0-equiv`` (20:41 to 20:44) synthesized each level's C0 RTL and proved
