@@ -405,12 +405,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 # Sign-off of every level and revision
 #
 # Builds A0, B1 and C0 of both levels to GDS and views. A0 and B1 were signed
-# off in release 1.0, and their sign-off stands while their final netlists and
-# DEF are those of release 1.0 (runs/release-1.0.sha256); where one differs,
-# all four of their configurations run again. Then the sign-off command runs
-# on C0: each quad first, then the top on that quad's views, whose levels
-# check reads the quad's run. Then the project's own checks of each revision
-# that ran. Each part runs even when one before it fails, and the target fails
+# off in release 1.0 and C0 in release 1.1, and their sign-off stands while
+# their final netlists and DEF are those of their release
+# (runs/release-1.0.sha256 and runs/release-1.1.sha256); where one differs,
+# the configurations of that release run again. Then the project's own checks
+# of each revision that ran. Each part runs even when one before it fails, and the target fails
 # if any did. A run that ends open (every miss listed in signoff/pending)
 # counts as run. SIGNOFF_CONFIGS names the configurations to run instead.
 #
@@ -435,6 +434,7 @@ ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS)
 SIGNOFF_CONFIGS  ?= $(C0_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
 RELEASE_HASHES   := runs/release-1.0.sha256
+C0_HASHES        := runs/release-1.1.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -471,7 +471,14 @@ signoff: quad-handoff top-handoff b1 c0 signoff/$(TOP).bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
 	@status=0; configs="$(SIGNOFF_CONFIGS)"; \
-	if $(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
+	if $(MAKE) --no-print-directory release-check-c0 > $(SIGNOFF_LOGS)/release-check-c0.log 2>&1; then \
+	    echo "signoff: C0 equals release 1.1, whose sign-off stands"; \
+	    configs=$$(echo " $$configs " | sed 's/ $(QUAD)_c0 / /; s/ $(TOP)_c0 / /'); \
+	else \
+	    echo "signoff: C0 differs from release 1.1, so it is signed off again"; \
+	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-c0.log; \
+	fi; \
+	if $(MAKE) --no-print-directory release-check-a0 > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
 	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
 	else \
 	    echo "signoff: A0 or B1 differs from release 1.0, so both are signed off again"; \
@@ -489,16 +496,26 @@ signoff: quad-handoff top-handoff b1 c0 signoff/$(TOP).bumps.toml $(MACRO_LIB)
 	esac; \
 	exit $$status
 
-# Compare A0's and B1's final netlists and DEF with those of release 1.0,
-# whose build wrote the list with make release-hashes
-.PHONY: release-check release-hashes signoff-runs
+# Compare A0's and B1's final netlists and DEF with those of release 1.0, and
+# C0's with those of release 1.1. The build of each release's commit from a
+# clean clone wrote its list with make release-hashes or release-hashes-c0.
+.PHONY: release-check release-check-a0 release-check-c0 release-hashes release-hashes-c0 signoff-runs
 RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
+C0_FILES       = $(foreach level,$(C0_BUILD)/$(QUAD) $(C0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
-release-check:
+release-check: release-check-a0 release-check-c0
+
+release-check-a0:
 	sha256sum --check $(RELEASE_HASHES)
+
+release-check-c0:
+	sha256sum --check $(C0_HASHES)
 
 release-hashes: quad-handoff top-handoff b1
 	sha256sum $(RELEASE_FILES) > $(RELEASE_HASHES)
+
+release-hashes-c0: c0
+	sha256sum $(C0_FILES) > $(C0_HASHES)
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 
