@@ -20,7 +20,7 @@ if [ "${1:-}" = "--planted" ]; then
 fi
 
 locked_runs=(workload latency throughput lock ppm errors resets config backpressure flush idle respin)
-own_runs=(relock marker l0loss ppm300 softreset rstn stopped)
+own_runs=(relock marker l0loss ppm300 softreset rstn stopped parkfull dissent)
 wanted=${LOCKSTEP_RUNS:-}
 
 say() { echo "lockstep: $*"; }

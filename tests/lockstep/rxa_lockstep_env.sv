@@ -24,6 +24,18 @@ package rxa_lockstep_env;
   int early_removals [4];
   int low_holds [4];
 
+  // B1's lanes parked in front of a full FIFO, written by the probes of rxa_lockstep_tb at
+  // each core_clk edge. A case is an entry e among the three written last, just behind the
+  // head, that holds a flit boundary while no entry from the head to e + 4 does. A tag
+  // written four entries off would then move the lane's next park. Each park counts once.
+  int wrap_cases [16][64];
+  bit wrap_counted [16];
+
+  // B1's quad reads in which exactly one lane dissents from an ordered-set vote, written by the
+  // same probes: a lane that reads the last word of its ordered set there, with a data word
+  // behind it, covers the FIFO entry at its head.
+  int dissent_reads [16][64];
+
   // one receive clock edge of lane l's hunter, with the values that the edge samples
   function automatic void hunter_edge(int l, logic start, logic found, logic advance, logic give_up,
                                       logic [5:0] offset, logic invert, logic [3:0] count);
@@ -40,6 +52,37 @@ package rxa_lockstep_env;
       hunt_found_invert[l] = invert;
     end
     if (give_up === 1'b1) hunt_give_ups[l]++;
+  endfunction
+
+  // one core_clk edge of lane l's read side, with its head, fill and boundary tags
+  function automatic void parked_edge(int l, logic parked, logic [6:0] raddr, logic [6:0] fill, logic [63:0] boundary);
+    int head;
+    int entry;
+    bit clear;
+    if (parked !== 1'b1) begin
+      wrap_counted[l] = 1'b0;
+      return;
+    end
+    if (wrap_counted[l]) return;
+    head = int'(raddr[5:0]);
+    for (int m = 1; m <= 3; m++) begin
+      entry = (head + 64 - m) % 64;
+      if (int'(fill) < 65 - m || boundary[entry] !== 1'b1) continue;
+      clear = 1'b1;
+      for (int n = 1; n <= 4 - m; n++) if (boundary[(head + n) % 64] !== 1'b0) clear = 1'b0;
+      if (!clear) continue;
+      wrap_cases[l][entry]++;
+      wrap_counted[l] = 1'b1;
+    end
+  endfunction
+
+  // one core_clk edge of quad q's read side, with the lanes' tags at and behind the head
+  function automatic void vote_edge(int q, logic read_go, logic [3:0] head_os, logic [3:0] has_two, logic [3:0] next_os,
+                                    logic [23:0] raddr);
+    if (read_go !== 1'b1 || $countones(head_os) != 3) return;
+    for (int k = 0; k < 4; k++) begin
+      if (head_os[k] === 1'b1 && has_two[k] === 1'b1 && next_os[k] === 1'b0) dissent_reads[4 * q + k][int'(raddr[6 * k +: 6])]++;
+    end
   endfunction
 
   class lockstep_env extends environment;
@@ -823,6 +866,156 @@ package rxa_lockstep_env;
     endtask
 
     // ------------------------------------------------------------------------------------
+    // lanes parked in front of full FIFOs: one lane of an x16 link idle, the others overflow,
+    // and each flush parks them at the next flit boundary with their FIFOs nearly full
+
+    // cases at entry 34 on the lanes at position 2 of their quad
+    function int entry34_cases();
+      int count;
+      count = 0;
+      for (int q = 0; q < 4; q++) count += wrap_cases[4 * q + 2][34];
+      return count;
+    endfunction
+
+    task run_parkfull();
+      int positions [3];
+      int idle;
+      int flushes;
+      int waited;
+      int cases;
+      int entries;
+      positions = '{0, 1, 3};
+      phase("bring up x16, an ordered set of one to three SKP words after every flit");
+      regs.rx_cfg = 32'h0000_0804;
+      randomize_lanes(0, 63);
+      bring_up(0, 4'($urandom_range(1)), 4'b0001, 0);
+      sources[0].skp_min = 1;
+      sources[0].skp_max = 1;
+      sources[0].skp_words_min = 1;
+      sources[0].skp_words_max = 3;
+      wait_cycles(200);
+      drain(4'b0001, 300);
+
+      // The idle lane never parks, so the link waits while the others fill up and overflow.
+      // Each overflow flushes the link, and they park again one boundary further on.
+      idle = 4 * $urandom_range(3) + positions[$urandom_range(2)];
+      phase($sformatf("lane %0d in electrical idle, the other lanes parked, overflowing and flushed, a boundary every few words", idle));
+      expect_disturbance(0, idle);
+      foreach (wrap_cases[l, e]) wrap_cases[l][e] = 0;
+      flushes = flush_count[0];
+      lanes[idle].lost_words = 1000000;
+      waited = 0;
+      while (entry34_cases() < 2 && waited < 30000) begin
+        wait_cycles(100);
+        waited += 100;
+      end
+      cases = 0;
+      entries = 0;
+      foreach (wrap_cases[l, e]) begin
+        cases += wrap_cases[l][e];
+        if (wrap_cases[l][e] > 0) entries++;
+      end
+      $display("  %0d flushes, %0d parks with a boundary just behind the head, at %0d of the 1024 lane entries", flush_count[0] - flushes,
+               cases, entries);
+      if (flush_count[0] - flushes < 10) fail($sformatf("link 0 was flushed only %0d times in %0d cycles", flush_count[0] - flushes, waited));
+      if (entry34_cases() == 0) fail($sformatf("no lane at position 2 parked with a boundary at entry 34 just behind its head within %0d cycles", waited));
+      else saw($sformatf("lanes at position 2 parked %0d times with a boundary at entry 34 just behind the head and none up to entry 38, in %0d cycles",
+                         entry34_cases(), waited));
+
+      // With boundaries 16 to 24 flits apart a flush discards more words than the
+      // 24-cycle hold-off of lane errors lasts, so the next flush waits for the first
+      // lane to overflow, and a lane parked a boundary off would set its time.
+      phase("ordered sets every 16 to 24 flits, the lanes still parked and overflowing");
+      sources[0].skp_min = 16;
+      sources[0].skp_max = 24;
+      flushes = flush_count[0];
+      wait_cycles(4000);
+      if (flush_count[0] - flushes < 20) fail($sformatf("link 0 was flushed only %0d times in 4000 cycles", flush_count[0] - flushes));
+      else saw($sformatf("link 0 flushed %0d times in 4000 cycles with boundaries 16 to 24 flits apart", flush_count[0] - flushes));
+
+      // Retrain before the lane comes back, so that the other lanes discard their old data.
+      phase($sformatf("the far end retrains, then lane %0d leaves electrical idle", idle));
+      sources[0].train();
+      wait_cycles(1500);
+      lanes[idle].lost_words = 0;
+      wait_lock(16'hFFFF, 0);
+      os_ignore[idle] = 1'b0;
+      restart_data(0);
+      saw($sformatf("link 0 back with lane %0d out of electrical idle", idle));
+      check_events();
+      events_error_expect[0] = ERROR_CLEAR;
+      drain(4'b0001, 300);
+      check_link_count(0);
+      check_events();
+    endtask
+
+    // ------------------------------------------------------------------------------------
+    // one lane of each x4 link with a corrupted SKP end in every ordered set, until each lane
+    // has read the last word of an ordered set against a dissenting lane at every FIFO entry
+
+    function int dissent_covered();
+      int count;
+      count = 0;
+      foreach (dissent_reads[l, e]) if (dissent_reads[l][e] > 0) count++;
+      return count;
+    endfunction
+
+    task run_dissent();
+      int turn [4];
+      int waited;
+      int missing;
+      phase("bring up four x4 links, an ordered set of one to three SKP words after every flit");
+      regs.rx_cfg = 32'h0000_0804;
+      randomize_lanes(0, 63);
+      bring_up(4, 4'($urandom), 4'b1111, 4);
+      for (int k = 0; k < 4; k++) begin
+        sources[k].skp_min = 1;
+        sources[k].skp_max = 1;
+        sources[k].skp_words_min = 1;
+        sources[k].skp_words_max = 3;
+        turn[k] = $urandom_range(3);
+      end
+      wait_cycles(100);
+
+      // Move the corrupted lane on at every set. A lane that misses two voted boundaries in a
+      // row reports an error, and each corrupted SKP end costs its lane one.
+      phase("a corrupted SKP end on one lane of each link in every ordered set, the lane changing from set to set");
+      foreach (dissent_reads[l, e]) dissent_reads[l][e] = 0;
+      waited = 0;
+      while (dissent_covered() < 1024 && waited < 40000) begin
+        for (int k = 0; k < 4; k++) begin
+          if (sources[k].corrupt_skp_end_lane < 0) begin
+            turn[k] = (turn[k] + 1 + $urandom_range(2)) % 4;
+            sources[k].corrupt_skp_end_lane = turn[k];
+          end
+        end
+        wait_cycles(1);
+        waited++;
+      end
+      for (int k = 0; k < 4; k++) sources[k].corrupt_skp_end_lane = -1;
+      missing = 1024 - dissent_covered();
+      if (missing > 0) begin
+        for (int l = 0; l < 16; l++) begin
+          for (int e = 0; e < 64; e++) begin
+            if (dissent_reads[l][e] == 0) begin
+              $display("  lane %0d entry %0d: no read of an ordered set's last word against one dissenting lane", l, e);
+              break;
+            end
+          end
+        end
+        fail($sformatf("%0d of the 1024 lane entries saw no read of an ordered set's last word against one dissenting lane within %0d cycles",
+                       missing, waited));
+      end else begin
+        saw($sformatf("every lane read the last word of an ordered set against one dissenting lane at each of its 64 FIFO entries, in %0d cycles",
+                      waited));
+      end
+      wait_cycles(100);
+      drain(4'b1111, 300);
+      for (int k = 0; k < 4; k++) check_link_count(k);
+      check_events();
+    endtask
+
+    // ------------------------------------------------------------------------------------
 
     // leave reset and run one of the lockstep tests, as environment::run does for its own
     task run_lockstep();
@@ -844,6 +1037,8 @@ package rxa_lockstep_env;
         "softreset": run_softreset();
         "rstn": run_rstn();
         "stopped": run_stopped();
+        "parkfull": run_parkfull();
+        "dissent": run_dissent();
         default: fail($sformatf("unknown lockstep test %s", test_name));
       endcase
 

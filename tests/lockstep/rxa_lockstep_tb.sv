@@ -246,11 +246,23 @@ module rxa_lockstep_tb;
   `LOCKSTEP_HUNTER(3, 3)
 
   // Probes of B1's reads: an ordered-set word removed in the same read as the head in quad Q,
-  // and a read held at the low-water mark on link Q
+  // a read held at the low-water mark on link Q, the quad's ordered-set vote, and the head,
+  // fill and boundary tags of each lane of quad Q. They share one process a quad, since a
+  // process more would change the random seeds that the runs were written with.
+`define LOCKSTEP_PARKED(Q, K) \
+    parked_edge(4 * Q + K, dut.u_quad``Q.u_read.g_lane[K].u_read.parked, dut.u_quad``Q.u_read.g_lane[K].u_read.raddr, \
+                dut.u_quad``Q.u_read.g_lane[K].u_read.fill, dut.u_quad``Q.g_lane[K].u_fifo.tag_boundary);
+
 `define LOCKSTEP_READS(Q) \
   always @(posedge core_clk) begin \
     if (dut.u_quad``Q.u_read.read_go === 1'b1 && dut.u_quad``Q.u_read.skip_next === 1'b1) early_removals[Q]++; \
     if (dut.u_link_ctrl.link[Q].hold_now === 1'b1) low_holds[Q]++; \
+    vote_edge(Q, dut.u_quad``Q.u_read.read_go, dut.u_quad``Q.u_read.head_os, dut.u_quad``Q.u_read.has_two, \
+              dut.u_quad``Q.u_read.next_os, dut.u_quad``Q.u_read.raddr); \
+    `LOCKSTEP_PARKED(Q, 0) \
+    `LOCKSTEP_PARKED(Q, 1) \
+    `LOCKSTEP_PARKED(Q, 2) \
+    `LOCKSTEP_PARKED(Q, 3) \
   end
 
   `LOCKSTEP_READS(0)
