@@ -36,9 +36,10 @@ FLOW_LIB := flow/lib/common.tcl
 STAGE_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
             STEPPING=$(STEPPING)
 
-# A later stepping (STEPPING=c0) adds the settings in flow/LEVEL/STEPPING.tcl to those of every stage
+# A later stepping (STEPPING=c0) adds the settings in flow/LEVEL/STEPPING.tcl to those of every stage.
+# N0's settings start from C0's, so its stages also hash C0's file.
 STEPPING ?=
-stepping_file = $(if $(STEPPING),flow/$(1)/$(STEPPING).tcl)
+stepping_file = $(if $(STEPPING),flow/$(1)/$(STEPPING).tcl $(if $(filter n0,$(STEPPING)),flow/$(1)/c0.tcl))
 
 # Rewrite a stamp only when the content of its inputs changes
 define stamp
@@ -182,7 +183,7 @@ comma        := ,
 CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad coverage-top \
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state \
-            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0
+            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -282,6 +283,17 @@ ci-lockstep-c0: ci-design-c0
 # one after the other
 ci-equiv-c0: ci-lockstep-c0
 	$(call ci_step,equiv-c0,$(MAKE) --no-print-directory c0-equiv)
+
+# N0's placement of both levels from C0's sources, and the floorplan check of
+# each with N0's settings, the lane slots of the top included
+ci-n0-place: ci-design-c0
+	$(call ci_step,n0-place,$(MAKE) --no-print-directory n0-place)
+
+ci-floorplan-n0: ci-n0-place
+	$(call ci_step,floorplan-n0,LEVEL=$(QUAD) STEPPING=n0 DEF=$(N0_BUILD)/$(QUAD)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl && \
+	    LEVEL=$(TOP) STEPPING=n0 DEF=$(N0_BUILD)/$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) QUAD_DIR=$(N0_BUILD)/$(QUAD) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
@@ -404,12 +416,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 
 # Sign-off of every level and revision
 #
-# Builds A0, B1 and C0 of both levels to GDS and views. A0 and B1 were signed
-# off in release 1.0 and C0 in release 1.1, and their sign-off stands while
-# their final netlists and DEF are those of their release
+# Builds A0, B1, C0 and N0 of both levels to GDS and views. A0 and B1 were
+# signed off in release 1.0 and C0 in release 1.1, and their sign-off stands
+# while their final netlists and DEF are those of their release
 # (runs/release-1.0.sha256 and runs/release-1.1.sha256); where one differs,
-# the configurations of that release run again. Then the project's own checks
-# of each revision that ran. Each part runs even when one before it fails, and the target fails
+# the configurations of that release run again. Then the sign-off command runs
+# on N0: each quad first, then the top on that quad's views, whose levels
+# check reads the quad's run. Then the project's own checks of each revision
+# that ran. Each part runs even when one before it fails, and the target fails
 # if any did. A run that ends open (every miss listed in signoff/pending)
 # counts as run. SIGNOFF_CONFIGS names the configurations to run instead.
 #
@@ -430,8 +444,9 @@ SIGNOFF_RELEASE  ?=
 SIGNOFF_PARALLEL ?= 4
 RELEASE_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
 C0_CONFIGS       := $(QUAD)_c0 $(TOP)_c0
-ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS)
-SIGNOFF_CONFIGS  ?= $(C0_CONFIGS)
+N0_CONFIGS       := $(QUAD)_n0 $(TOP)_n0
+ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS)
+SIGNOFF_CONFIGS  ?= $(N0_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
@@ -444,6 +459,14 @@ signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(
 	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --floorplan flow/$(TOP)/floorplan.tcl \
 	    --offset-x $(word 1,$(BUMP_OFFSET)) --offset-y $(word 2,$(BUMP_OFFSET)) --out $@
 
+# N0's outline under the same array, at its own worst alignment (runs/n0-floorplan.rst)
+N0_BUMP_OFFSET ?= 20 0
+
+signoff/$(TOP)_n0.bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(TOP)/n0.tcl flow/$(TOP)/floorplan.tcl
+	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --setup flow/$(TOP)/n0.tcl \
+	    --floorplan flow/$(TOP)/floorplan.tcl \
+	    --offset-x $(word 1,$(N0_BUMP_OFFSET)) --offset-y $(word 2,$(N0_BUMP_OFFSET)) --out $@
+
 # Folders of each configuration
 SIGNOFF_ARGS_$(QUAD)    = -D quad=$(QUAD_DIR)
 SIGNOFF_ARGS_$(TOP)     = -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
@@ -454,6 +477,9 @@ SIGNOFF_ARGS_$(TOP)_b1  = -D a0=$(TOP_DIR) -D b1=$(B1_TOP_DIR) -D quad=$(B1_QUAD
 SIGNOFF_ARGS_$(QUAD)_c0 = -D a0=$(QUAD_DIR) -D quad=$(C0_BUILD)/$(QUAD)
 SIGNOFF_ARGS_$(TOP)_c0  = -D a0=$(TOP_DIR) -D quad=$(C0_BUILD)/$(QUAD) -D quad_views=$(C0_BUILD)/$(QUAD)/views \
                            -D top=$(C0_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_c0
+SIGNOFF_ARGS_$(QUAD)_n0 = -D a0=$(QUAD_DIR) -D quad=$(N0_BUILD)/$(QUAD)
+SIGNOFF_ARGS_$(TOP)_n0  = -D a0=$(TOP_DIR) -D quad=$(N0_BUILD)/$(QUAD) -D quad_views=$(N0_BUILD)/$(QUAD)/views \
+                           -D top=$(N0_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n0
 
 # Print each run's verdict, and fail if a run failed
 define signoff_verdicts
@@ -467,16 +493,16 @@ exit $$status
 endef
 
 .PHONY: signoff signoff-release signoff-verdicts
-signoff: quad-handoff top-handoff b1 c0 signoff/$(TOP).bumps.toml $(MACRO_LIB)
+signoff: quad-handoff top-handoff b1 c0 n0 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
 	@status=0; configs="$(SIGNOFF_CONFIGS)"; \
 	if $(MAKE) --no-print-directory release-check-c0 > $(SIGNOFF_LOGS)/release-check-c0.log 2>&1; then \
 	    echo "signoff: C0 equals release 1.1, whose sign-off stands"; \
-	    configs=$$(echo " $$configs " | sed 's/ $(QUAD)_c0 / /; s/ $(TOP)_c0 / /'); \
 	else \
 	    echo "signoff: C0 differs from release 1.1, so it is signed off again"; \
 	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-c0.log; \
+	    configs="$(C0_CONFIGS) $$configs"; \
 	fi; \
 	if $(MAKE) --no-print-directory release-check-a0 > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
 	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
@@ -493,6 +519,9 @@ signoff: quad-handoff top-handoff b1 c0 signoff/$(TOP).bumps.toml $(MACRO_LIB)
 	esac; \
 	case " $$configs " in *" $(QUAD)_c0 "*) \
 	    $(MAKE) --no-print-directory own-checks-c0 || status=1;; \
+	esac; \
+	case " $$configs " in *" $(QUAD)_n0 "*) \
+	    $(MAKE) --no-print-directory own-checks-n0 || status=1;; \
 	esac; \
 	exit $$status
 
@@ -558,6 +587,8 @@ $(SIGNOFF_LOGS)/$(TOP)-release.status: $(SIGNOFF_LOGS)/$(QUAD).status
 $(SIGNOFF_LOGS)/$(TOP)_b1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_b1.status
 $(SIGNOFF_LOGS)/$(TOP)_c0.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
 $(SIGNOFF_LOGS)/$(TOP)_c0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
+$(SIGNOFF_LOGS)/$(TOP)_n0.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
+$(SIGNOFF_LOGS)/$(TOP)_n0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
 ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
 $(foreach config,$(ALL_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
@@ -594,8 +625,8 @@ SPARE_ARGS  ?=
 QUAD_BLOCK  := $(QUAD) $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_SDC)
 TIMING_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LEVEL_SDC_$(1)) NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final.spef
 
-.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS)) own-scan-shift-quad own-scan-shift-top own-flat-timing-quad \
-        own-spare-cells-quad own-spare-cells-top
+.PHONY: xbar-paths own-checks $(addprefix own-,$(OWN_CHECKS)) own-scan-shift-quad own-scan-shift-top own-flat-timing-quad \
+        own-spare-cells-quad own-spare-cells-top own-floorplan-top
 
 own-checks:
 	@mkdir -p $(OWN_OUT)/logs
@@ -702,18 +733,33 @@ own-strip-congestion:
 	python3 -B scripts/strip_congestion.py --report $(OWN_OUT)/strip/congestion.rpt --before $(TOP_DIR)/grt.odb \
 	    --after $(OWN_OUT)/strip/routed
 
+# Setup slack from each quad's gathered word to the crossbar register at the
+# strip's centre, at placement unless XBAR_STAGE names another stage
+XBAR_STAGE ?= place
+xbar-paths:
+	$(call STAGE_ENV,$(TOP)) SDC=$(TOP_SDC) QUAD_DIR=$(QUAD_DIR) STAGE=$(XBAR_STAGE) \
+	    $(PNR_RUN) -log $(TOP_DIR)/xbar_paths.log scripts/xbar_paths.tcl
+
+# Floorplan and scan targets of the top's final layout, with the lane slots
+# of the stepping's settings where it has them
+own-floorplan-top:
+	LEVEL=$(TOP) STEPPING=$(STEPPING) DEF=$(TOP_DIR)/final.def PLATFORM_DIR=$(PLATFORM_DIR) QUAD_DIR=$(QUAD_DIR)/views \
+	    $(OWN_TIMEOUT) $(PNR_RUN) scripts/check_floorplan.tcl
+
 # B1 respin: patched sources, metal-only ECO stages and their sign-off
 include eco/b1.mk
 
 # C0 stepping: B1 with the power changes, built beside A0 and B1
 include eco/c0.mk
 include eco/c0-equiv.mk
+include flow/n0.mk
 include tests/lockstep/lockstep.mk
 
 # Hand-off views of A0, B1 and C0, each revision into a folder of its own
 include flow/handoff.mk
 
-handoff: quad-handoff top-handoff b1 c0
+handoff: quad-handoff top-handoff b1 c0 n0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C0 HANDOFF_BUILD=$(C0_BUILD)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N0 HANDOFF_BUILD=$(N0_BUILD)

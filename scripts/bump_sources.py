@@ -50,7 +50,8 @@ def bumps(die_width, die_height, offset_x, offset_y):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--setup", required=True, help="the top's flow settings, which give the die")
+    parser.add_argument("--setup", required=True, action="append",
+                        help="the top's flow settings, which give the die; a later file overrides an earlier one")
     parser.add_argument("--floorplan", required=True, help="the top's floorplan script, which gives the M9 straps")
     parser.add_argument("--offset-x", type=float, default=0.0, help="x of a VDD bump's centre from the die's origin")
     parser.add_argument("--offset-y", type=float, default=0.0, help="y of that bump's centre")
@@ -59,13 +60,16 @@ def main():
     arguments = parser.parse_args()
 
     # Read the die and core from the flow settings
-    settings = open(arguments.setup).read()
     die = {}
+    for setup in arguments.setup:
+        settings = open(setup).read()
+        for name in ("die_width", "die_height", "core_margin"):
+            match = re.search(rf"^set {name}\s+([0-9.]+)", settings, re.MULTILINE)
+            if match:
+                die[name] = float(match.group(1))
     for name in ("die_width", "die_height", "core_margin"):
-        match = re.search(rf"^set {name}\s+([0-9.]+)", settings, re.MULTILINE)
-        if not match:
-            raise SystemExit(f"bump_sources: no {name} in {arguments.setup}")
-        die[name] = float(match.group(1))
+        if name not in die:
+            raise SystemExit(f"bump_sources: no {name} in {' '.join(arguments.setup)}")
     core_x0 = core_y0 = die["core_margin"]
     core_x1 = die["die_width"] - die["core_margin"]
     core_y1 = die["die_height"] - die["core_margin"]

@@ -17,7 +17,7 @@ if {$category ne "NULL"} {
 # Route it again with every track of each layer. The flow keeps a quarter of
 # them for detailed routing, which is a margin of the router and not a limit
 # of the strip, so this route alone tells whether the wires fit the strip.
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_bottom_layer-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.0
 global_route -verbose -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 

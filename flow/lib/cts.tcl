@@ -152,9 +152,19 @@ foreach port [all_inputs -no_clocks] {
         incr port_buffers
     }
 }
+# Where the level asks for it, an output that a register drives alone gets a
+# buffer too, such as a scan chain that ends on a spare flop.
 foreach port [all_outputs] {
     set net [get_nets -quiet -of_objects $port]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    set alone 0
+    if {[info exists buffer_register_outputs] && $buffer_register_outputs} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[get_property [get_property $driver instance] is_sequential]} {
+                set alone 1
+            }
+        }
+    }
+    if {$alone || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         set name [regsub -all {[^A-Za-z0-9]+} [get_name $port] _]
         set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $port \
             -buffer_name port_${name}_buffer -net_name port_${name}_net]

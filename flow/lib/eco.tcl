@@ -6,7 +6,7 @@ source flow/lib/clock_report.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
 load_corners route
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_bottom_layer-$top_signal_layer
 
 # Time the routed wires
 extract_corners $build/route.spef

@@ -19,7 +19,7 @@ global_connect
 check_placement
 
 # Check the routes once more, with the fillers in place
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_bottom_layer-$top_signal_layer
 detailed_route -check_only -output_drc $reports/final.drc.rpt
 check_antennas -report_file $reports/final.antenna.rpt
 foreach net {VDD VSS} {

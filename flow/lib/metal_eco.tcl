@@ -204,7 +204,7 @@ foreach net $eco_nets {
     }
 }
 global_route -end_incremental
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_bottom_layer-$top_signal_layer
 detailed_route -output_drc $reports/b1.drc.rpt -verbose 1
 clear_route_markers $reports/b1.drc.rpt b1
 check_antennas -report_file $reports/b1.antenna.rpt

@@ -6,7 +6,7 @@ source flow/$level/setup.tcl
 load_corners grt
 
 # Route on the global routes' guides and check antennas
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_bottom_layer-$top_signal_layer
 detailed_route -output_drc $reports/route.drc.rpt -verbose 1
 clear_route_markers $reports/route.drc.rpt route
 check_antennas -report_file $reports/route.antenna.rpt

@@ -213,8 +213,9 @@ proc quad_latency {corner} {
 
 # Balance the quads against the strip's registers at the slow corner. Delay
 # buffers go ahead of whichever is early, the quads' branch or the strip's
-# register tree, while each brings the two nearer.
-proc balance_clock_trees {} {
+# register tree, while each brings the two nearer. The wires are estimated
+# from the placement, or from the global routes where the stage has them.
+proc balance_clock_trees {{parasitics -placement} {prefix clock_delay}} {
     set block [ord::get_db_block]
     set branch [[$block findInst clock_quads] findITerm A]
     set feed [$branch getNet]
@@ -236,10 +237,10 @@ proc balance_clock_trees {} {
     set count 0
     while {$count < 8} {
         incr count
-        set delay [trunk_cell clock_delay$count $::delay_buffer {*}[[$block findInst clock_quads] getLocation]]
+        set delay [trunk_cell $prefix$count $::delay_buffer {*}[[$block findInst clock_quads] getLocation]]
         [$delay findITerm A] connect $feed
         move_pins $early [[$delay findITerm Y] getNet]
-        estimate_parasitics -placement
+        estimate_parasitics $parasitics
         set before $offset
         set offset [expr {[quad_latency SS] - [mean_clock_arrival core_clk SS]}]
         if {abs($offset) >= abs($before)} {
@@ -247,7 +248,7 @@ proc balance_clock_trees {} {
             move_pins $early $feed
             odb::dbInst_destroy $delay
             odb::dbNet_destroy $net
-            estimate_parasitics -placement
+            estimate_parasitics $parasitics
             set offset $before
             incr count -1
             break

@@ -29,11 +29,21 @@ foreach macro $macros {
 cut_macro_rows $macro_halo $min_row_length
 place_taps $tap_distance $macro_halo
 
-# South edge: each lane's data and valid in lane order under its column, rx_clk in the middle
+# South edge: each lane's data and valid in lane order under its column, rx_clk in the middle.
+# Where the PHY's lane slots are given, the pins keep to the part of the
+# column that faces the lane's own slot.
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set x0 [expr {$core_x0 + $lane * $column_width}]
+    set from [expr {$x0 + 1.0}]
+    set to [expr {$x0 + $column_width - 1.0}]
+    if {[info exists lane_slot_width]} {
+        set slot_x0 [expr {$lane_slot_offset + $lane * $lane_slot_width}]
+        set from [expr {max($from, $slot_x0 + 1.0)}]
+        set to [expr {min($to, $slot_x0 + $lane_slot_width - 1.0)}]
+        log_step [format "lane %d pins from x %.2f to %.2f um" $lane $from $to]
+    }
     set ports [concat [bus_bits rx_l${lane}_data 64] rx_l${lane}_valid]
-    spread_pins $ports south [expr {$x0 + 1.0}] [expr {$x0 + $column_width - 1.0}]
+    spread_pins $ports south $from $to
 }
 place_edge_pin rx_clk south [expr {$die_width / 2.0}]
 

@@ -27,6 +27,7 @@ set pin_layers {south M5 north M5 west M4 east M4}
 
 # Routing
 set top_signal_layer M6
+set clock_bottom_layer M4
 
 # Placement
 set place_density 0.60

@@ -1,0 +1,32 @@
+# Top settings of the N0 derivative
+
+source [file join [file dirname [info script]] c0.tcl]
+
+# Outline of the 640 um port: 16 lane slots of 40 um, under a 128 um strip.
+# The 150 um quads stand at a pitch of 159.984 um, the nearest to 160 on the
+# 0.048 um grid that a block is placed on, so the channels are 9.984 um and
+# quad 0 starts 5.04 um from the die's west edge. Each quad then faces its
+# own four slots to within 0.05 um.
+set die_width   640.0
+set die_height  128.0
+set quad_gap    9.984
+set quad_inset  3.96
+
+# Lane slots of the PHY row, lane 0 at the die's west edge
+set lane_slot_width 40.0
+
+# Balance the quads against the strip again on the global routes. In C0 the
+# quads' branch, balanced at the tree stage, arrived 40 to 52 ps after the
+# strip's mean once routed, against 16 to 21 ps in A0.
+set balance_after_route 1
+
+# Route the clock trees' upper nets, the trunk and the quads' branch among
+# them, on M6 and M7. The router had put the quads' west branch on 124 um of
+# M4 and the east one on 123 um of M6, whose resistance is 40% lower, and
+# the two halves arrived up to 28 ps apart.
+set clock_bottom_layer M6
+
+# Give a buffer to every output that a register drives alone. The first N0
+# layout ended a scan chain on a spare flop, which then drove its scan_out
+# port straight, and sign-off wants a buffer at every port.
+set buffer_register_outputs 1
