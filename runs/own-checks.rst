@@ -22,7 +22,10 @@ counts for no reach, and the rows in ``signoff/pending`` start with ``b1_``.
 adds C0's rule (``--any-flop-taken``): each spare flop is taken in turn, and
 every point of the rows must still lie within 20 um of a group with gates and
 a free flop of that flop's clock. A group that keeps a flop of the clock
-counts from the centre of its other cells.
+counts from the centre of its other cells. ``own-checks-n0`` runs C0's
+checks on N0's final databases into ``$(BUILD)/own-checks-n0``, with rows that
+start with ``n0_``, and adds the top's floorplan check on its final DEF with
+N0's settings, which holds each lane's pins in its 40 um slot of the PHY row.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +67,14 @@ counts from the centre of its other cells.
      - the top's database after its global route stage, routed once more
        with every track of each layer
      - that route finished and its report shows no overflow
+   * - ``own-floorplan-top``
+     - ``floorplan_top``
+     - the top's final DEF, with the settings of the stepping (N0's lane
+       slots)
+     - every floorplan and scan item of ``scripts/check_floorplan.tcl``
+       passes, and with N0's settings every ``rx_lNN_data`` and
+       ``rx_lNN_valid`` pin lies within x = 40i to 40(i+1) um and each
+       ``rxclk_qN`` within its quad's four slots (item ``lane_slots``)
    * - ``own-four-state``
      - ``four_state``
      - the top's RTL with the register file's model, in four states
@@ -291,6 +302,12 @@ Each check was run once on an input made bad on purpose from the quad of
    * - strip congestion
      - the flow's own report of the top of 22:21, at the reduced track count
      - failed at 2,401 tracks
+   * - floorplan, lane slots
+     - A0's final top (release 1.0) checked with N0's settings, ``make
+       own-floorplan-top BUILD=build STEPPING=n0``
+     - ``lane_slots`` failed: 624 of 1,044 lane and clock pins outside their
+       slots, the first ``rx_l00_data[37]`` at 40.37 um against the slot of
+       0.0 to 40.0 um; every other item passed
 
 Not checked
 -----------

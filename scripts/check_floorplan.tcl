@@ -254,6 +254,33 @@ if {$level eq "margay_rxa"} {
         "[llength $quads] quads[first_few $problems]"
 }
 
+# Check that each lane's pins stand in its slot of the PHY row, and each receive
+# clock within its quad's four slots, where the flow gives the slots
+if {$level eq "margay_rxa" && [info exists lane_slot_width]} {
+    set slot [expr {round($lane_slot_width * $dbu)}]
+    set outside {}
+    set checked 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^rx_l(\d+)_(data|valid)} $name -> lane]} {
+            set x0 [expr {[$die xMin] + [scan $lane %d] * $slot}]
+            set x1 [expr {$x0 + $slot}]
+        } elseif {[regexp {^rxclk_q(\d+)$} $name -> quad]} {
+            set x0 [expr {[$die xMin] + 4 * $quad * $slot}]
+            set x1 [expr {$x0 + 4 * $slot}]
+        } else {
+            continue
+        }
+        incr checked
+        set box [$bterm getBBox]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+            lappend outside [format "%s at %.2f um, slot %.1f to %.1f" $name [um [$box xMin]] [um $x0] [um $x1]]
+        }
+    }
+    verdict lane_slots [expr {$checked == 16 * 65 + 4 && [llength $outside] == 0}] \
+        "[llength $outside] of $checked lane and clock pins outside their $lane_slot_width um slots[first_few $outside]"
+}
+
 # Check the layers of pins, supply wires and the flow's routing setting
 set top_layer [layer_number [dict get $target top_layer]]
 set supply_layer [layer_number [dict get $target supply_layer]]
