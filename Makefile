@@ -460,7 +460,7 @@ signoff/$(TOP).bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(
 	    --offset-x $(word 1,$(BUMP_OFFSET)) --offset-y $(word 2,$(BUMP_OFFSET)) --out $@
 
 # N0's outline under the same array, at its own worst alignment (runs/n0-floorplan.rst)
-N0_BUMP_OFFSET ?= 20 0
+N0_BUMP_OFFSET ?= 0 20
 
 signoff/$(TOP)_n0.bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(TOP)/n0.tcl flow/$(TOP)/floorplan.tcl
 	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --setup flow/$(TOP)/n0.tcl \

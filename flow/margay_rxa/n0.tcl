@@ -12,6 +12,11 @@ set die_height  128.0
 set quad_gap    9.984
 set quad_inset  3.96
 
+# Keep the rows in the channels between the quads, 5.9 um long with a tap
+# at each end. Without them no row stood beside the quads at all, and the
+# sign-off's placement check, which indexes rows by height, could not run.
+set min_row_length 4.0
+
 # Lane slots of the PHY row, lane 0 at the die's west edge
 set lane_slot_width 40.0
 
