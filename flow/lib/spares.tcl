@@ -74,12 +74,13 @@ for {set row 0} {$row < $rows} {incr row} {
         }
 
         # Move a point off a macro to the nearest side of it that has rows, past its halo
+        set gap [expr {[info exists spare_side_gap] ? $spare_side_gap : 1.0}]
         foreach box $macros {
             lassign $box x0 y0 x1 y1
             if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
                 set sides {}
-                foreach side [list [list [expr {$x0 - $macro_halo - 1.0}] $y] [list [expr {$x1 + $macro_halo + 1.0}] $y] \
-                                   [list $x [expr {$y0 - $macro_halo - 1.0}]] [list $x [expr {$y1 + $macro_halo + 1.0}]]] {
+                foreach side [list [list [expr {$x0 - $macro_halo - $gap}] $y] [list [expr {$x1 + $macro_halo + $gap}] $y] \
+                                   [list $x [expr {$y0 - $macro_halo - $gap}]] [list $x [expr {$y1 + $macro_halo + $gap}]]] {
                     lassign $side side_x side_y
                     if {[dict exists $rows_at [expr {int($side_x)}],[expr {int($side_y)}]]} {
                         lappend sides [list [expr {abs($side_x - $x) + abs($side_y - $y)}] $side_x $side_y]
@@ -88,7 +89,7 @@ for {set row 0} {$row < $rows} {incr row} {
                 if {[llength $sides] > 0} {
                     lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
                 } else {
-                    set x [expr {$x - $x0 < $x1 - $x ? $x0 - $macro_halo - 1.0 : $x1 + $macro_halo + 1.0}]
+                    set x [expr {$x - $x0 < $x1 - $x ? $x0 - $macro_halo - $gap : $x1 + $macro_halo + $gap}]
                 }
             }
         }

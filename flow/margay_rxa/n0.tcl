@@ -17,6 +17,13 @@ set quad_inset  3.96
 # sign-off's placement check, which indexes rows by height, could not run.
 set min_row_length 4.0
 
+# Move a spare group that falls on a quad 1.5 um past the quad's halo, which
+# puts the groups beside the channels into the channels' rows. At 1.0 um
+# they missed the rows' last partial micron, which the spare stage's map of
+# the rows leaves out, went to the lane band and the strip instead, and left
+# the middle of each channel 27 um from a group.
+set spare_side_gap 1.5
+
 # Lane slots of the PHY row, lane 0 at the die's west edge
 set lane_slot_width 40.0
 
