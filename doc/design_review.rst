@@ -5,7 +5,10 @@ Each row below is a finding against the plan, with the concrete case that
 showed it, the fix that the design took and what covers the case now.
 Findings 1 to 11 came from the first reading of the plan against the
 requirements, and 12 to 16 from the second. Findings C1 to C5 came from the
-reading of the plan's section Revision C0 before C0 was built. A later change
+reading of the plan's section Revision C0 before C0 was built, and N1 to N5
+from the reading of its section Derivative N0 before N0 was laid out. That
+reading began from an outline of 480.0 x 160.0 um, and N4 moved it to 640.0 x
+128.0 um; the fixes of N1 to N3 hold for both. A later change
 to the architecture is read the same way, and its findings are added to this
 table.
 
@@ -288,3 +291,69 @@ is missing.
      - The rule's run on A0's final databases fails both levels, as its bad
        input (40.2 um in the top, 39.1 um in the quad, runs/own-checks.rst),
        and passes on C0 (18.4 um and 18.9 um).
+   * - N1
+     - At 480 um, 110 um quads have 27.5 um lane columns against the PHY's
+       30 um slots, and spreading each lane's pins over its column, as A0
+       does, leaves about five pins of eight lanes outside their slot. The
+       limits hold only the die's size, the frozen table holds edges and
+       order, and the floorplan check sorts each lane's mean position, so
+       nothing would see it.
+     - serious
+     - Each lane's pins are spread over the part of its column that faces
+       its own slot, and each top lane pin stands straight under its quad
+       pin. The top's floorplan check holds every ``rx_lNN_data`` and
+       ``rx_lNN_valid`` pin inside x = 40i to 40(i+1) um and each
+       ``rxclk_qN`` inside its quad's four slots.
+     - Floorplan check item ``lane_slots``, in CI (step ``floorplan-n0``,
+       on N0's placement) and in ``make own-checks-n0`` (on N0's final
+       top). Run with N0's settings on A0's placed top it fails, as its bad
+       input (runs/own-checks.rst).
+   * - N2
+     - One more register stage in the crossbar makes x4 at -300 ppm take 23
+       cycles against the 22 of the requirements, while the latency run,
+       which rarely meets a hold, still reads 22. The lock holds the bench
+       and model but no RTL, and the sign-off's equivalence compares N0 with
+       whatever RTL its configuration names.
+     - serious
+     - N0 is built from C0's source files (``flow/n0.mk`` takes C0's file
+       lists) and its configurations name C0's design. Every stage is placed
+       anew and none is added.
+     - The release record compares N0's synthesized netlists with C0's
+       byte for byte, and the sign-off's equivalence checks of
+       ``rxa_quad_n0`` and ``margay_rxa_n0`` prove N0's layout against C0's
+       RTL (runs/release-1.2.rst).
+   * - N3
+     - The release check read only release 1.0's hashes of A0 and B1.
+       Release 1.1 hashed no C0 file, and N0 changes flow files that C0
+       reads, so a changed C0 would pass as released without a new
+       sign-off.
+     - serious
+     - Release 1.1's commit was built from a clean clone before any N0
+       change, and C0's final netlists and DEF of both levels are hashed
+       into ``runs/release-1.1.sha256``. ``make signoff`` checks them with
+       ``make release-check-c0`` and signs C0 off again, with its own
+       checks, where one differs.
+     - ``make release-check-c0`` in the release 1.2 run
+       (runs/release-1.2.rst).
+   * - N4
+     - 480.0 x 160.0 um is 3.0:1, and the requirements ask for a top
+       outline of about 5:1 with its long edges against the neighbours.
+     - serious
+     - The outline is the port's slot of the second die, 640.0 um of PHY
+       row by a 128.0 um strip (5.0:1), locked as the goals
+       ``die_width_um`` (639.9 to 640.0) and ``die_height_um`` (at most
+       128.0).
+     - The sign-off of ``margay_rxa_n0`` with its locked goals
+       (runs/release-1.2.rst).
+   * - N5
+     - ``pin_order`` keeps A0's ``flit_data`` order, which follows A0's
+       west-to-east macro order, so a buffer laid out in another order
+       multiplies the reassembly's crossings (130 bytes instead of 22). At
+       480 um, four quads with 10 um channels leave the core's ends about
+       4 um wide where A0 had 20 um, and the lane band grows denser.
+     - minor
+     - N0 keeps A0's macro order and ``flit_data`` order, and its strip plan
+       counts the wires with them and weighs the core's ends and the lane
+       band before the quad width was fixed (plan, section Derivative N0).
+     - The strip congestion check on N0's global route (``make
+       own-checks-n0``) and the floorplan records of runs/n0-floorplan.rst.

@@ -440,3 +440,39 @@ are B1's, and ``EVENTS`` bit 8 is B1's sticky flag. If your firmware must know
 the stepping, read the switch's own stepping identifier. The interface
 specification (Margay-RXA interface, Revision C0) names the output values
 that carry no information and may differ from B1's.
+
+N0
+~~
+
+Derivative N0 is C0 for a second switch die, whose PHY row gives each x16
+port 640.0 um and whose link layer leaves a strip 128.0 um high. It shares
+everything that the chip sees at its ports with C0: the RTL and function, the
+port names, their edges and their order, the clocks, the port budgets, the
+resets, the scan ports and chains, and the supply contract. The sign-off of
+each N0 level checks its ports and pin order against A0's routed layout.
+What differs is the footprint and where the pins stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C0
+     - N0
+   * - outline
+     - 588.8 x 130.4 um
+     - 640.0 x 128.0 um
+   * - lane pins, south edge
+     - under their quad's columns
+     - lane i's ``rx_lNN_data`` and ``rx_lNN_valid`` within x = 40i to
+       40(i+1) um, each ``rxclk_qN`` within its quad's four slots
+   * - quads
+     - 129.36 x 50.76 um at a 139.08 um pitch
+     - 150.0 x 43.74 um at a 159.984 um pitch
+   * - bump array alignment with the largest drop
+     - shifted 20 um in x
+     - shifted 20 um in y
+
+Take N0's abstract (``margay_rxa.lef``) for the pin positions, and its GDS,
+netlists, SPEF, Liberty and SDC from ``build/handoff/N0``. The north and west
+pins keep their order but not their positions, since the edges are longer.
+

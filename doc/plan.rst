@@ -1675,6 +1675,182 @@ also compared with B1 directly:
   drop flit lock in L0, run at +300 and -300 ppm, reset each domain alone in
   traffic, and soft-reset a quad with its receive clock stopped.
 
+Derivative N0
+-------------
+
+N0 is Margay-RXA for a second switch die, whose PHY row gives each x16 port
+640.0 um (16 lanes at a 40.0 um lane pitch) and whose link layer leaves a
+strip 128.0 um high. It is C0 in that outline: the same sources, bench,
+function, clocks, modes, port names and budgets, supply contract and targets,
+with both levels laid out anew. A0, B1 and C0 stay buildable as released, and
+N0 is built beside them.
+
+``make n0`` lays out both levels into ``build/n0`` from C0's own source
+files (the B1 RTL with ``eco/c0-rtl.patch``), with the flow of C0 and the
+settings of ``flow/rxa_quad/n0.tcl`` and ``flow/margay_rxa/n0.tcl`` on top.
+No stage is added: every register of C0 is placed anew, the crossbar's stage
+at the strip's centre included, because one more cycle would take x4 at -300
+ppm to 23 cycles. N0's synthesized netlists are therefore C0's, byte for
+byte, and C0's proof against B1 and its lockstep bench hold for N0 as they
+stand. Its sign-off configurations are ``signoff/rxa_quad_n0.toml`` and
+``signoff/margay_rxa_n0.toml``. Their locked limits add a quad die area of at
+most 6,600 um2 and a top of 639.9 to 640.0 um by at most 128.0 um, and keep
+C0's power goal of 117.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C0
+     - N0
+   * - top outline
+     - 588.8 x 130.4 um (4.5:1)
+     - 640.0 x 128.0 um (5.0:1)
+   * - quad outline
+     - 129.36 x 50.76 um
+     - 150.0 x 43.74 um (6,561 um2)
+   * - quad core
+     - 127.2 x 48.6 um, 180 rows
+     - 147.84 x 41.58 um, 154 rows
+   * - quad pitch and channels
+     - 139.08 um, 9.72 um
+     - 159.984 um, 9.984 um
+   * - strip above the quads
+     - 70.1 um high, 586.6 um long
+     - 74.7 um high, 637.8 um long
+   * - lane pins of the top
+     - under their quad's columns
+     - each lane within its 40 um slot of the PHY row
+   * - pins
+     - A0's positions
+     - A0's edges and order (frozen ``ports`` and ``pin_order``), new positions
+
+Quad outline
+~~~~~~~~~~~~
+
+Four quads and three channels of at most 10 um must fit the top's core of
+637.84 um. A pitch of 160 um makes every quad face its own four lane slots
+alike, so that one hardened block serves all four places. Blocks are placed
+on a 0.048 um grid, and the nearest pitch on it is 159.984 um, so the quads
+are 150.0 um wide with 9.984 um channels, quad 0 starts 5.04 um from the
+die's west edge and quad 3 ends 5.0 um from its east edge. Each quad then
+stands 0.016 um further west of its slots than the one before, which the
+1 um margin of the pin ranges below absorbs.
+
+The height follows from C0's cells at the same utilization. C0's core is
+6,180.5 um2. A core of 147.84 um by 154 rows of 0.27 um (41.58 um) gives
+6,147.2 um2, and with the 1.08 um margin the die is 150.0 x 43.74 um, or
+6,561 um2 against the goal of 6,600 um2. Each lane owns a column of 36.96 um
+with its FIFO macro (8.36 x 28 um) upright at the column's east side, flipped
+MX so that its pins face west toward the lane's logic and its read data north
+toward the gather. The macro's top stands 5.4 um below the core's north edge,
+which leaves 3.4 um of full rows north of its halo for the gather and 6.2 um
+south of it for the receive logic, and 24.6 um of rows beside each macro
+(26.6 um west of lane 0's). The macros stand at x = 29.67, 66.62, 103.57 and
+140.52 um.
+
+The four register files take 936.3 um2 of the core, so a placed utilization
+of 52% within 2 points holds the cells beside them between
+0.50 x 6,147.2 - 936.3 = 2,137.3 um2 and 0.54 x 6,147.2 - 936.3 =
+2,383.2 um2. Every quad idea is judged against this window at placement, as
+in C0 (section Quad area).
+
+Lane slots
+~~~~~~~~~~
+
+Lane i's slot of the PHY row spans x = 40i to 40(i+1) um of the top. In quad
+coordinates, lane k of quad q faces x = 40k - 5.04 + 0.016q to 40 um beyond.
+Its column and its slot do not line up at the quad's ends, so each lane's
+data and valid pins are spread over the overlap of the two, 1 um inside each.
+That is 2.08 to 33.96 um for lane 0, 39.03 to 73.96 um for lane 1, 75.98 to
+110.93 um for lane 2 and 115.96 to 147.88 um for lane 3, 65 pins in 31.9 to
+35.0 um. ``rx_clk`` stays at the quad's middle (x = 75.0 um), which lies in
+the quad's four slots. The top's lane pins stand straight under the quads'
+pins, so each is a short stub in its slot, and the floorplan check holds every
+``rx_lNN_data`` and ``rx_lNN_valid`` pin inside its slot and each
+``rxclk_qN`` inside its quad's four slots (item ``lane_slots``).
+
+Strip
+~~~~~
+
+The quads stand on A0's lane band of 5.4 um, so the strip runs from 52.22 um
+(the quads' halo) to the core's north edge at 126.92 um, 74.7 um high and
+637.84 um long. The buffer keeps A0's plan: 8 back-to-back pairs with 30 um
+pin channels and 60 um at the middle, even macros in the west half and odd
+ones in the east half, 433.8 um in all, centred in the strip (the first
+macro at x = 133.1 um). ``pin_order`` keeps A0's ``flit_data`` order, which
+was chosen for this macro order, and another order would multiply the
+reassembly's crossings (130 bytes instead of 22). The configuration region
+keeps its 60 um at the west end. The core's ends shrink from A0's 20 um to
+3.96 um (west) and 3.92 um (east) beside the quads, where A0 held no logic
+of note, and the strip above them is 51 um longer than A0's at the ends, so
+the buffer has 102 um of rows at each end against 77 um in A0.
+
+The lane band holds each lane's port buffer and the hold cells that the
+quads' views ask for at their lane pins, under the quads, across the whole
+core as in A0, and its 20 rows leave 12 after the quads' halo. Its density
+is set by the lane pins, which are the same 1,044, so it is A0's. The
+channels between the quads keep their rows, 5.9 um long with a tap at each
+end. A0's flow drops row pieces under 14 um, which in N0 left no row beside
+the quads, and the sign-off's placement check needs a row at every height of
+the core.
+
+The crossings of the strip's centre are those of A0 (section Wires across
+the strip's centre), since the macro order, the byte-to-macro map and the
+``flit_data`` order are A0's: about 1,370 wires. The taller strip gives a
+cut through the middle channel 74.7 um of M4 and M6, 2,719 tracks (A0 2,548),
+and a cut through a buffer pair loses M4 over the macro and its halos and
+keeps 42.7 x 20.8 + 74.7 x 15.6 = 2,053 tracks (A0 1,882), so the crossings
+take about 67% of the first east pair's tracks against 73% in A0. Each
+floorplan idea is judged at global routing with the strip congestion check,
+before any detailed routing (runs/n0-floorplan.rst).
+
+The quads' centres lie 240 um from the strip's centre against 208.6 um in
+C0, so the paths from the outer quads to the crossbar register at the
+centre grow by about 31 um each, and quad 3's scan pins stand 47 um further
+from the west edge. Both are read at placement and after routing in
+runs/n0-floorplan.rst.
+
+Every quad's word goes to the crossbar at the strip's centre, so the longer
+pitch lengthens the wires that carry the quads' data in every cycle. In the
+first N0 layouts their repeaters drew 10.1 mW against 7.5 mW in C0, and the
+whole block 118.3 mW in the workload against the goal of 117.0 mW. Three
+layout ideas against it gained nothing (runs/n0-floorplan.rst), so N0 misses
+its power goal, and the miss is listed in signoff/pending.
+
+Clock
+~~~~~
+
+In C0 the quads' branch was balanced against the strip at the tree stage, on
+placement estimates, and arrived 40 to 52 ps after the strip's mean once
+routed (16 to 21 ps in A0). The long branch to the quads took M4 on one side
+and M6 on the other, and detours that the estimates do not see, and the
+global route stage's repairs move the strip's registers. N0 therefore routes
+the clock trees' upper nets (trunk and quad branch) on M6 and M7 only, and
+balances the quads against the strip a second time on the wires of the
+global route stage's last route, after its repairs, then routes once more
+(``balance_after_route``). The clock report of each stage gives the quads'
+offset. It ended within 15 ps of the strip's mean in two of the N0 layouts
+of runs/n0-floorplan.rst, but in release 1.2's layout the west and east
+halves of the branch came out 45 ps apart (quads 0 and 1 at -42 and -35 ps,
+quads 2 and 3 at +8 and +7 ps), because the balance moves all four quads
+together. Balancing each half is still open.
+
+Supply and spares
+~~~~~~~~~~~~~~~~~
+
+The supply contract is C0's over the new outline: M9 straps of 2.0 um at a
+6.0 um pitch, the first VDD strap 1.0 um inside the core's west edge, fed by
+the 40 um bump array at the worst of the four alignments (section Supply
+contract), which for N0 is the array shifted 20 um in y (0.78% on VDD in
+runs/n0-floorplan.rst). ``signoff/margay_rxa_n0.bumps.toml`` is written by
+``scripts/bump_sources.py`` from N0's settings. Static IR stays within 1.0%
+in a quad and 2.0% in the top. Spares, scan and the respin reserve are C0's:
+about 2.5% of cell area in each level, a mixed group within 20 um of every
+point with any one spare flop taken, the same scan ports with at most 250
+flops a chain, and 120 ps at the slow corner on the read-address and
+fill-high paths of every lane.
+
 Measured figures
 ----------------
 

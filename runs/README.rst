@@ -664,6 +664,95 @@ um2 (cells, taps and macros, the quads included at the top).
      - 39,442
      - ``release-1.1.rst``
 
+   * - 00:22
+     - top
+     - global placement, N0 quads at a 160 um pitch
+     - 640.0 x 128.0
+     - +39.9
+     - 0
+     - -8.1
+     - 277
+     -
+     -
+     - ``n0-floorplan.rst``
+   * - 00:42
+     - quad
+     - final, N0
+     - 150.0 x 43.74
+     - +79.6
+     - 0
+     - +7.7
+     -
+     - 0
+     - 3,434
+     - ``n0-floorplan.rst``
+   * - 00:42
+     - top
+     - final, N0 quads at a 159.984 um pitch
+     - 640.0 x 128.0
+     - +27.8
+     - 0
+     - +12.4
+     -
+     - 0
+     - 39,629
+     - ``n0-floorplan.rst``
+   * - 01:02
+     - top
+     - final, N0 with the upper clock nets on M6 and M7, and port buffers
+     - 640.0 x 128.0
+     - +27.8
+     - 0
+     - +11.2
+     -
+     - 0
+     - 39,638
+     - ``n0-floorplan.rst``
+   * - 01:10
+     - top
+     - final, N0 balanced after the global route's repairs
+     - 640.0 x 128.0
+     - +27.4
+     - 0
+     - +11.3
+     -
+     - 0
+     - 39,708
+     - ``n0-floorplan.rst``
+   * - 01:17
+     - quad
+     - final, N0 (working build)
+     - 150.0 x 43.74
+     - +79.2
+     - 0
+     - +10.3
+     -
+     - 0
+     - 3,436
+     - ``n0-floorplan.rst``
+   * - 02:32
+     - top
+     - final, N0 with rows in the channels (working build)
+     - 640.0 x 128.0
+     - +36.7
+     - 0
+     - +11.7
+     -
+     - 0
+     - 39,772
+     - ``n0-floorplan.rst``
+   * - 03:24
+     - top
+     - final, N0 with spare groups in the channels (working build, release 1.2)
+     - 640.0 x 128.0
+     - +7.3
+     - 0
+     - +11.8
+     -
+     - 0
+     - 39,823
+     - ``release-1.2.rst``
+
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
 its hold is that of the lane inputs at the quads' pins (``top-route.rst``).
@@ -684,6 +773,12 @@ figures equal to those of runs/signoff.csv. Overflow counts tracks
 over the capacity that the flow's global route keeps after its 25% reserve;
 every such edge had free tracks.
 
+The rows from 00:22 on 2026-12-22 are N0's, on C0's RTL: the floorplan and
+clock runs of ``n0-floorplan.rst``, whose overflow is that of the flow's
+global route of the placed top against the reduced capacity, and the final
+databases of the working build at commits 58023b6 and c7a0d25, the last of
+which the release 1.2 run built again byte for byte.
+
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)
 and the final databases of the project's working build, which the release
@@ -703,3 +798,6 @@ against the reduced capacity, yellow to red for one to six tracks over).
 ``margay_rxa_c0-routed.png`` and ``rxa_quad_c0-route.png`` are drawn the same
 way from C0's routed databases of the working build: the top's density from
 the DEF of the routed repair, before fill, and the quad from its final DEF.
+``margay_rxa_n0-routed.png`` and ``rxa_quad_n0-route.png`` are drawn the same
+way from N0's routed databases of the working build at commits 58023b6 and c7a0d25, the last of
+which the release 1.2 run built again byte for byte.

@@ -1,0 +1,315 @@
+N0 floorplan and clock
+======================
+
+These runs of 2026-12-22 laid N0 out from C0's synthesized netlists, which
+equal C0's byte for byte (quad ``da29380c``, top ``b9b1b919`` by SHA-256),
+and judged each floorplan idea at placement or global routing before any
+detailed routing. The plan's section Derivative N0 gives the outline that
+came out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - top setup at placement
+     - global route overflow
+     - top setup and FF hold, final
+     - quads against the strip's mean, final SS
+   * - 1 (00:22)
+     - quads at a 160 um pitch
+     - +39.9 ps (C0 +91.1)
+     - 277 tracks, flow's route at a quarter held back
+     - not routed
+     -
+   * - 2 (00:25)
+     - pitch 159.984 um, full flow
+     - as run 1
+     - 0 tracks in the strip congestion check
+     - +27.8 ps, +12.4 ps
+     - -29.6 to -31.2 ps
+   * - 3 (00:39)
+     - clock trees' upper nets on M6 and M7
+     - as run 1
+     -
+     - +11.3 ps, +12.1 ps
+     - -24.6 to -28.0 ps
+   * - 4 (00:45)
+     - buffer at every output that a register drives alone
+     - as run 1
+     -
+     - +27.8 ps, +11.2 ps
+     - -13.1 to -34.2 ps
+   * - 5 (01:02)
+     - quads balanced after the global route's repairs, then routed again
+     - as run 1
+     - 0 tracks in the strip congestion check
+     - +27.4 ps, +11.3 ps
+     - +3.7 to +15.1 ps
+   * - 6 (02:22)
+     - rows kept in the channels between the quads
+     - as run 1
+     -
+     - +36.7 ps, +11.7 ps
+     - -12.9 to +9.4 ps
+   * - 7 (02:45)
+     - spare groups beside the quads moved into the channels (release 1.2)
+     - as run 1
+     - 0 tracks in the strip congestion check
+     - +7.3 ps, +11.8 ps
+     - -42.2 to +7.7 ps
+
+Runs 1, 2, 6 and 7 used 8 threads and runs 3 to 5 used 6. The flow of run 5
+at 8 threads (01:16, the working build) gave the same final netlists and DEF
+of both levels byte for byte, and so did run 7 and the release 1.2 run's
+build of the same commit.
+
+Outline and pitch
+-----------------
+
+Run 1 placed the quads at 5.0 + 160q um. The placer snaps a block to a
+0.048 um grid, rounding up, so quad 3 stood at 485.04 um and the channel
+before it was 10.032 um, over the 10 um of the requirements, which the
+floorplan check reported::
+
+    FAIL partitions: 4 quads (channel of 10.0 um before u_quad3)
+
+Run 2 set the pitch to 159.984 um (3,333 steps of the grid), quad 0 at
+5.04 um, and every channel is 9.984 um. The quads then face their slots to
+within 0.05 um, which the 1 um margin of each lane's pin range takes up.
+
+The quad placed at 52.5% of its core (2,291 um2 of cells beside the macros),
+inside the window of 2,137 to 2,383 um2, against 52.0% for C0.
+
+Strip
+-----
+
+The buffer keeps A0's plan, because ``pin_order`` keeps A0's ``flit_data``
+order and the plan's count of the crossings rests on it. The strip is 4.6 um
+taller than A0's, which adds about 170 tracks at a buffer pair. In run 1 the
+flow's global route of the placed top, with a quarter of each layer's tracks
+held back, overflowed by 277 tracks, against 453 for A0's last route of that
+kind. The strip congestion check, which routes the top's global route stage
+again with every track, found no overflow on runs 2 and 5::
+
+    strip congestion: 0 tracks of overflow on 0 gcells (none)
+    strip congestion: PASS
+
+No other buffer arrangement was tried, since the first one left no overflow
+and A0's pin order would not suit another.
+
+Paths to the crossbar register
+------------------------------
+
+``make xbar-paths`` reads the worst setup path from each quad's gathered word
+to the crossbar register at the strip's centre, at placement. The quads'
+centres lie 31 um further from the strip's centre than in C0, and the outer
+quads lose about 60 to 80 ps of their margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quad
+     - C0 (release 1.1 build)
+     - N0 (run 2)
+   * - 0
+     - +273.8 ps
+     - +194.7 ps
+   * - 1
+     - +388.8 ps
+     - +396.4 ps
+   * - 2
+     - +467.5 ps
+     - +433.7 ps
+   * - 3
+     - +297.6 ps
+     - +241.4 ps
+
+The worst paths of the top after its global route were elsewhere: in run 2,
+before the repairs of that stage, ``q2t_lock`` of quad 3 to the link
+control's ``parked_low`` registers (-223.2 ps) and quad 3's scan outputs to
+the west edge (-218.9 ps). The repairs met both (+7.2 ps after the stage).
+
+Clock
+-----
+
+At the tree stage the top balances the quads' branch against the strip's
+register tree on placement estimates. Run 2 balanced the quads to -3.6 ps
+there, and the global route then put them +38.4 ps after the strip's mean.
+The router had laid the branch to the two west quads on 124 um of M4 and the
+branch to the east quads on 123 um of M6, whose resistance per micron is 40%
+lower (``clock_quads_west_clock`` and ``clock_quads_east_clock``).
+
+- Run 2 balanced again on the first global route (two delay buffers, -1.4
+  ps), but the repairs and the second route that follow moved the strip, and
+  the quads ended -29.6 to -31.2 ps from its mean.
+- Run 3 routed the clock trees' upper nets on M6 and M7 only. The quads ended
+  -24.6 to -28.0 ps, and in run 4, with the same settings, the two halves
+  came out 21 ps apart (-33.4 and -13.1 ps).
+- Run 5 balanced after the repairs and the second global route, on its
+  wires, and routed once more: +5.0 ps at the balance, and +3.7 to +15.1 ps
+  at SS (+7.5 to +16.5 ps at FF) in the final database, inside A0's 16 to
+  21 ps. The strip's own skew was 67.5 ps (C0 63.6 ps).
+- Runs 6 and 7 kept that flow and changed the rows and spares beside the
+  quads. Run 6 ended -12.9 to +9.4 ps. In run 7, which is release 1.2's
+  layout, the two halves of the branch came out 45 ps apart: quads 0 and 1
+  at -42.2 and -35.2 ps, quads 2 and 3 at +7.7 and +6.6 ps at SS, with the
+  strip's skew at 52.0 ps. The global routes had them 35 ps apart already
+  (-14.7 to +23.6 ps after the second balance).
+
+What holds the quads' insertion is that split. The balance moves the four
+quads together against the strip's mean, by delay buffers ahead of the
+whole branch or of the strip, and nothing balances the west half of the
+branch against the east half, whose routes change from one layout to the
+next. A balance of each half on the global routes is the next step; it is
+not in release 1.2's flow.
+
+The clock report of each stage is ``reports/STAGE.clock.txt`` in the level's
+build folder, and ``grt.before.clock.txt`` holds the offsets before the second
+balance.
+
+Port buffers
+------------
+
+The first sign-off run of N0's quad (run 2's quad) failed one item::
+
+    FAIL  electrical   12 of 13 items passed, 402 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[12]
+
+Chain 12 ended on a spare flop, whose output drove ``scan_out[12]`` with
+nothing else on the net, and the tree stage buffers only outputs that meet
+other logic. The same happened in A0's quad and C0's top at the tree stage,
+where later repairs happened to add a buffer. N0 sets
+``buffer_register_outputs``, which gives such an output a buffer at the tree
+stage: two in the quad (``scan_out[3]`` and ``scan_out[12]``) and one in the
+top. The quad's run on run 4's quad then passed the electrical check (13 of
+13 items).
+
+Rows in the channels
+--------------------
+
+The sign-off run of run 5's top stopped one item::
+
+    ERROR placement    3 of 4 items passed, 313 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    RESULT 1 vector::_M_range_check: __n (which is 419) >= this->size() (which is 290)
+
+The floorplan drops row pieces shorter than 14 um, which get no tap. A0's
+and C0's core keeps 20 um at each end beside the quads, so rows stand at
+every height. N0's channels leave 5.9 um of rows between the quads' halos and
+its ends 2 um, so no row stood beside the quads at all: 288 distinct row
+heights, from 1.08 to 126.63 um. The sign-off's placement check indexes its
+rows by height and ran past the end of its table, while the flow's own
+check, which reads rows differently, passed at every stage. N0 keeps row
+pieces of 4 um and more (``min_row_length``), and each of the 534 channel
+rows got a tap at each end. The routed top of 02:32 then has 466 row heights,
+and the same check on its DEF gives a verdict (no violation). Its setup slack
+is +36.7 ps, its hold slack +11.7 ps at FF, and the quads are clocked -12.9 to
++9.4 ps from the strip's mean at SS.
+
+The channel rows then failed the top's spare check on the working build of
+02:32 (``make own-checks-n0``)::
+
+    spare cells: 334388 points of the rows, the farthest 27.3 um from a group, at (157.1, 29.0)
+    spare cells: FAIL a point of the rows lies 27.3 um from the nearest group, more than 20 um
+
+The spare stage moves a grid point that falls on a quad to the nearest side
+of the quad that has rows, 1.0 um past its halo. Its map of the rows counts
+whole microns from each row's start, so it leaves out the last partial
+micron of a channel row (the rows of channel 0 run from 157.09 to 162.97 um,
+and the point beside quad 1 came to 162.02 um), and the groups beside the
+channels went to the lane band and the strip instead. N0 moves such points
+1.5 um past the halo (``spare_side_gap``), which lands in the channel rows,
+and the spare stage of 02:48 then found every point within 18.1 um of a
+group.
+
+Bumps
+-----
+
+The IR analysis of the sign-off command ran on run 5's top at the four
+alignments of the bump array (the sign-off runs of 01:37 to 02:41, ``--only
+ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - array shift (um)
+     - VDD
+     - VSS
+   * - 0, 0
+     - 0.76%
+     - 0.65%
+   * - 20, 0
+     - 0.76%
+     - 0.62%
+   * - 0, 20
+     - 0.78%
+     - 0.69%
+   * - 20, 20
+     - 0.76%
+     - 0.64%
+
+The array shifted 20 um in y is the worst for both nets, and N0's sign-off
+runs there (``N0_BUMP_OFFSET``). With the bump rows at 20, 60 and 100 um, 51
+bumps reach the die against 68 at a shift of 0, 0. The drops are lower than
+C0's 1.11% because the quads, which draw most of the current, lie under a
+taller strip of straps at the same pitch and the die is 51 um longer.
+
+Power
+-----
+
+The sign-off run of run 5's top read the workload's power at 118.3 mW: the
+top's cells 39.5 mW (C0 36.6), each quad 13.7 mW with its register files
+(C0 13.6) and the flit buffer 24.0 mW. ``scripts/power_units.py`` puts the
+rise in the crossbar (13.8 against 11.1 mW), where the repeaters on the
+wires from the quads to the crossbar draw 10.1 mW against 7.5 mW in C0
+(4,906 against 4,091 repeaters, 204 against 182 um on average). Every quad's
+gathered word ends in the crossbar at the strip's centre, which the design
+puts there for the reversed x16 path: the sinks of each quad's nets lie
+within 30 to 44 um of x = 324 to 347 um, so the words of quads 0 and 3 run
+244 and 213 um (C0 219 and 174 um). The quads stand 160 um apart to face
+their slots, against 139 um in C0, which sets that distance.
+
+Three ideas were tried against it, each laid out from the global route stage
+of run 5 and judged by the workload's power at the routed repair stage
+(``make stage-power POWER_STAGE=eco`` with the activity of the run 5 sign-off
+run, in which run 5 reads 88.28 mW for the top with its register files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - idea
+     - why
+     - top at the routed repair
+     - final setup
+     - kept
+   * - power recovery sizing after the global route's repairs, with 40 ps
+       kept in hand
+     - the repeaters of the quads' words were sized up for other paths
+     - 88.35 mW
+     - -5.8 ps
+     - no
+   * - M4 half held back in the global route, so long east-west wires take
+       M6
+     - M6 has 7% less capacitance per micron than M4
+     - 88.60 mW
+     - +48.1 ps
+     - no
+   * - pin channels of 22 um instead of 30 um in the buffer
+     - the taller strip has tracks to spare, and the buffer's and the
+       reassembly's wires get shorter
+     - 88.43 mW
+     - +40.0 ps
+     - no
+
+None cut the power, so the workload power of N0 stays over the goal of
+117.0 mW, and ``margay_rxa_n0:goals:power_mw`` stands in signoff/pending with
+this cause. The quads' wires could only be shortened by moving the crossbar's
+register off the strip's centre or by gating the quads' words at their source
+(tried in C0 and dropped on timing), and both change what N0 must keep as C0.
+
+Not checked
+-----------
+
+Only the first buffer arrangement was routed, and only runs 2 and 5 got the
+strip congestion check. Runs 1 to 5 were not signed off except as noted.
