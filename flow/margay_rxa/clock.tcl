@@ -52,13 +52,18 @@ if {[llength [get_cells -quiet rst_n_quads*]] == 0} {
 # Delay rst_n into the core reset synchronizer beside its pin. In scan
 # shift, rst_n is timed as a test input against core_clk, and the
 # synchronizer's clear was released 20 ps too early for its removal check.
-# In functional mode the clear is bounded by its maximum delay alone.
+# In functional mode the clear is bounded by its maximum delay alone. A
+# level's settings may name more synchronizers for the same delay.
 if {[llength [get_cells -quiet rst_n_release*]] == 0} {
-    set clears [get_pins -of_objects [get_cells u_core_reset_sync.*] -filter "name == RESETN"]
+    set synchronizers [expr {[info exists release_delay_synchronizers] ? $release_delay_synchronizers : {u_core_reset_sync}}]
+    set clears {}
+    foreach synchronizer $synchronizers {
+        lappend clears {*}[get_pins -of_objects [get_cells $synchronizer.*] -filter "name == RESETN"]
+    }
     set release_delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net rst_n -load_pins $clears \
         -buffer_name rst_n_release -net_name rst_n_release]
     set_dont_touch $release_delay
-    log_step "rst_n reaches [llength $clears] clears of the core reset synchronizer through [get_full_name $release_delay]"
+    log_step "rst_n reaches [llength $clears] clears of [join $synchronizers {, }] through [get_full_name $release_delay]"
 }
 
 # Each flit buffer macro's clock pin takes 25 fF, more than its ICGx1 gate

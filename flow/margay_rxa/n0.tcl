@@ -42,3 +42,9 @@ set clock_bottom_layer M6
 # layout ended a scan chain on a spare flop, which then drove its scan_out
 # port straight, and sign-off wants a buffer at every port.
 set buffer_register_outputs 1
+
+# Delay rst_n into the flit path's reset synchronizer as well as the core's.
+# Release 1.2's top clocks the strip about 50 ps later than the first N0
+# layouts, after the second balance, and the flit synchronizer's clear then
+# came 10.7 ps early for its removal check in scan shift at FF.
+set release_delay_synchronizers {u_core_reset_sync u_flit_reset_sync}
