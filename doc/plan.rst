@@ -1673,7 +1673,11 @@ also compared with B1 directly:
   specification (section Revision C0). Its own runs relock a lane at a new
   offset, put a marker at another offset into L0 data at lock counts 1 and 4,
   drop flit lock in L0, run at +300 and -300 ppm, reset each domain alone in
-  traffic, and soft-reset a quad with its receive clock stopped.
+  traffic, and soft-reset a quad with its receive clock stopped. Two more
+  (``parkfull`` and ``dissent``) flush a lane parked with its FIFO nearly
+  full and let one lane of a quad dissent from the ordered-set vote, which
+  the sign-off's surviving mutants showed that no run reached
+  (runs/mutants-c0.rst).
 
 Derivative N0
 -------------
@@ -1814,7 +1818,8 @@ runs/n0-floorplan.rst.
 Every quad's word goes to the crossbar at the strip's centre, so the longer
 pitch lengthens the wires that carry the quads' data in every cycle. In the
 first N0 layouts their repeaters drew 10.1 mW against 7.5 mW in C0, and the
-whole block 118.3 mW in the workload against the goal of 117.0 mW. Three
+whole block about 118.3 mW in the workload (117.38 mW in release 1.2's run)
+against the goal of 117.0 mW. Three
 layout ideas against it gained nothing (runs/n0-floorplan.rst), so N0 misses
 its power goal, and the miss is listed in signoff/pending.
 

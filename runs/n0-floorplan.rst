@@ -250,7 +250,12 @@ ir``):
      - 0.64%
 
 The array shifted 20 um in y is the worst for both nets, and N0's sign-off
-runs there (``N0_BUMP_OFFSET``). With the bump rows at 20, 60 and 100 um, 51
+runs there (``N0_BUMP_OFFSET``). These four runs read the quads at no power:
+their quad report was of a quad run on another build of the same layout, so
+the top's ``levels`` check did not accept it and took no current from the
+quads. With the quads' current, release 1.2's first top run read 0.97% on
+VDD and 1.02% on VSS at this alignment. The other three alignments were not
+run again with the quads' current. With the bump rows at 20, 60 and 100 um, 51
 bumps reach the die against 68 at a shift of 0, 0. The drops are lower than
 C0's 1.11% because the quads, which draw most of the current, lie under a
 taller strip of straps at the same pitch and the die is 51 um longer.
@@ -258,9 +263,12 @@ taller strip of straps at the same pitch and the die is 51 um longer.
 Power
 -----
 
-The sign-off run of run 5's top read the workload's power at 118.3 mW: the
-top's cells 39.5 mW (C0 36.6), each quad 13.7 mW with its register files
-(C0 13.6) and the flit buffer 24.0 mW. ``scripts/power_units.py`` puts the
+The first top run of release 1.2 (run 7's layout) read 117.38 mW against
+the goal of 117.0. In run 5 the sign-off runs read the top's cells at
+39.5 mW (C0 36.6) and each quad at 13.7 mW with its register files (C0
+13.6), which with the flit buffer's 24.0 mW makes 118.3 mW; that top run took
+no power from the quads, since its ``levels`` check did not accept their
+report, so the sum was made from the two runs' tables. ``scripts/power_units.py`` puts the
 rise in the crossbar (13.8 against 11.1 mW), where the repeaters on the
 wires from the quads to the crossbar draw 10.1 mW against 7.5 mW in C0
 (4,906 against 4,091 repeaters, 204 against 182 um on average). Every quad's

@@ -50,6 +50,24 @@ margay_rxa_c0,setup_slack_ns,0.035005
 margay_rxa_c0,synth_cells,33068
 margay_rxa_c0,timed_endpoints,48925
 margay_rxa_c0,wire_length_um,898201
+margay_rxa_n0,bench_flit_bytes_per_cycle,128
+margay_rxa_n0,bench_latency_cycles,21
+margay_rxa_n0,bench_respin_backlog_words,22
+margay_rxa_n0,bench_respin_latency_cycles,20
+margay_rxa_n0,bench_respin_threshold_latency_cycles,19
+margay_rxa_n0,cell_area_um2,9632.63
+margay_rxa_n0,core_area_um2,80247.2
+margay_rxa_n0,die_area_um2,81920
+margay_rxa_n0,excepted_endpoints,22
+margay_rxa_n0,exceptions,7
+margay_rxa_n0,hold_slack_ns,-0.010676
+margay_rxa_n0,max_delays_ns,1.8
+margay_rxa_n0,period_ns,1
+margay_rxa_n0,power_mw,117.378
+margay_rxa_n0,setup_slack_ns,0.005412
+margay_rxa_n0,synth_cells,33068
+margay_rxa_n0,timed_endpoints,48961
+margay_rxa_n0,wire_length_um,928603
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -101,3 +119,21 @@ rxa_quad_c0,setup_slack_ns,0.099117
 rxa_quad_c0,synth_cells,16709
 rxa_quad_c0,timed_endpoints,13457
 rxa_quad_c0,wire_length_um,99710.6
+rxa_quad_n0,bench_flit_bytes_per_cycle,128
+rxa_quad_n0,bench_latency_cycles,21
+rxa_quad_n0,bench_respin_backlog_words,22
+rxa_quad_n0,bench_respin_latency_cycles,20
+rxa_quad_n0,bench_respin_threshold_latency_cycles,19
+rxa_quad_n0,cell_area_um2,2459.37
+rxa_quad_n0,core_area_um2,6145.44
+rxa_quad_n0,die_area_um2,6561
+rxa_quad_n0,excepted_endpoints,2022
+rxa_quad_n0,exceptions,28
+rxa_quad_n0,hold_slack_ns,0.013014
+rxa_quad_n0,max_delays_ns,1
+rxa_quad_n0,period_ns,1
+rxa_quad_n0,power_mw,13.708
+rxa_quad_n0,setup_slack_ns,0.098434
+rxa_quad_n0,synth_cells,16709
+rxa_quad_n0,timed_endpoints,13473
+rxa_quad_n0,wire_length_um,103595
