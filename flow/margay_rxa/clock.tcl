@@ -186,9 +186,15 @@ proc build_clock_trees {} {
     set root [trunk_cell clock_quads $::trunk_buffer $end_x $end_y]
     [$root findITerm A] connect $feed
     foreach side {west east} first {0 2} {
-        set branch [trunk_cell clock_quads_$side $::trunk_buffer \
-            [expr {([lindex $xs $first] + [lindex $xs [expr {$first + 1}]]) / 2}] $end_y]
-        [$branch findITerm A] connect [[$root findITerm Y] getNet]
+        set branch_x [expr {([lindex $xs $first] + [lindex $xs [expr {$first + 1}]]) / 2}]
+        set branch [trunk_cell clock_quads_$side $::trunk_buffer $branch_x $end_y]
+        set source [$root findITerm Y]
+        if {[info exists ::quad_branch_repeater] && $::quad_branch_repeater} {
+            set repeater [trunk_cell clock_quads_${side}_repeater $::trunk_buffer [expr {($end_x + $branch_x) / 2}] $end_y]
+            [$repeater findITerm A] connect [$source getNet]
+            set source [$repeater findITerm Y]
+        }
+        [$branch findITerm A] connect [$source getNet]
         foreach quad [list $first [expr {$first + 1}]] {
             set tap [trunk_cell clock_quads_$quad $::tap_buffer [lindex $xs $quad] $end_y]
             [$tap findITerm A] connect [[$branch findITerm Y] getNet]

@@ -48,3 +48,9 @@ set buffer_register_outputs 1
 # layouts, after the second balance, and the flit synchronizer's clear then
 # came 10.7 ps early for its removal check in scan shift at FF.
 set release_delay_synchronizers {u_core_reset_sync u_flit_reset_sync}
+
+# Put a repeater halfway along each half of the quads' branch. From the root
+# at the strip's centre to the branch buffer above each pair of quads is
+# about 160 um on M6 and M7, and in release 1.2's top the east half's input
+# slew reached 321.5 ps against the limit of 320.
+set quad_branch_repeater 1
