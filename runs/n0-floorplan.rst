@@ -316,6 +316,36 @@ this cause. The quads' wires could only be shortened by moving the crossbar's
 register off the strip's centre or by gating the quads' words at their source
 (tried in C0 and dropped on timing), and both change what N0 must keep as C0.
 
+After release 1.2
+-----------------
+
+Release 1.2's first top run failed the removal check of ``rst_n`` into the
+flit path's reset synchronizer in scan shift (-10.7 ps at FF) and the slew
+at ``clock_quads_east/A`` (321.5 ps against 320) (runs/release-1.2.rst).
+Two changes followed, each laid out on the working build and checked there
+with the sign-off's ``--only slack,electrical`` and ``make own-checks-n0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - slack, electrical
+     - setup, hold
+     - quads against the strip's mean, SS
+   * - 8 (04:28, ea1a723)
+     - ``rst_n`` delayed into the flit synchronizer as into the core's
+     - 45 of 45, 13 of 13
+     - +19.4 ps, +10.9 ps
+     - -17.2 to -28.9 ps
+   * - 9 (04:54, da7ea79)
+     - and a repeater halfway along each half of the quads' branch
+     - 45 of 45, 13 of 13
+     - +34.6 ps, +10.7 ps
+     - -11.6 to -22.5 ps
+
+Every own check of N0 passed on both. Neither has had a whole sign-off run.
+
 Not checked
 -----------
 

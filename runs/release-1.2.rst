@@ -123,9 +123,13 @@ Commit ea1a723 puts the flit synchronizer's clear behind the same delay as
 the core's (``release_delay_synchronizers``). Its top, rebuilt in the
 working build, passed the sign-off's slack and electrical checks (``--only
 slack,electrical``, 45 of 45 and 13 of 13 items, setup +19.4 ps, hold +10.9
-ps), and every own check of N0. The east branch's slew was within its limit
-there, since its route changed, but nothing in that commit adds margin to
-it. No whole sign-off run of that commit has been made.
+ps), and every own check of N0. Its east branch's slew was within the limit,
+since the route had changed. Commit da7ea79 then puts a repeater halfway
+along each half of the quads' branch (``quad_branch_repeater``), so that
+neither half drives 160 um alone. Its top passed the same checks (setup +34.6
+ps, hold +10.7 ps) and every own check, with the quads -11.6 to -22.5 ps from
+the strip's mean at SS. No whole sign-off run of either commit has been
+made.
 
 .. list-table::
    :header-rows: 1
