@@ -752,6 +752,28 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,823
      - ``release-1.2.rst``
+   * - 04:36
+     - top
+     - final, N0 with ``rst_n`` delayed into the flit synchronizer (ea1a723)
+     - 640.0 x 128.0
+     - +17.1
+     - 0
+     - +11.8
+     -
+     - 0
+     - 39,759
+     - ``n0-floorplan.rst``
+   * - 05:02
+     - top
+     - final, N0 with a repeater on each half of the quads' branch (da7ea79)
+     - 640.0 x 128.0
+     - +36.2
+     - 0
+     - +11.0
+     -
+     - 0
+     - 39,742
+     - ``n0-floorplan.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -776,8 +798,8 @@ every such edge had free tracks.
 The rows from 00:22 on 2026-12-22 are N0's, on C0's RTL: the floorplan and
 clock runs of ``n0-floorplan.rst``, whose overflow is that of the flow's
 global route of the placed top against the reduced capacity, and the final
-databases of the working build at commits 58023b6 and c7a0d25, the last of
-which the release 1.2 run built again byte for byte.
+databases of the working build at commits 58023b6, c7a0d25 (which the
+release 1.2 run built again byte for byte), ea1a723 and da7ea79.
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)
@@ -799,5 +821,5 @@ against the reduced capacity, yellow to red for one to six tracks over).
 way from C0's routed databases of the working build: the top's density from
 the DEF of the routed repair, before fill, and the quad from its final DEF.
 ``margay_rxa_n0-routed.png`` and ``rxa_quad_n0-route.png`` are drawn the same
-way from N0's routed databases of the working build at commits 58023b6 and c7a0d25, the last of
-which the release 1.2 run built again byte for byte.
+way from N0's routed databases of the working build at commits 58023b6, c7a0d25 (which the
+release 1.2 run built again byte for byte), ea1a723 and da7ea79.
