@@ -10,7 +10,8 @@ SYNTH_RUN    = $(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl
 # Place and route, in OpenROAD's commands
 PNR       ?= laypnr
 PNR_FLAGS ?= -exit -no_splash -threads $(THREADS)
-PNR_RUN    = $(PNR) $(PNR_FLAGS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN    = PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS)
 
 # Simulation and equivalence
 SIM       ?= poppy
