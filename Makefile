@@ -32,7 +32,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$
 DONT_USE := DFFHQx4* SDF*
 DONT_TOUCH := *u_icg *u_events_spare_tie
 
-FLOW_LIB := flow/lib/common.tcl
+FLOW_LIB := flow/lib/common.tcl $(PNR_HOOKS)
 STAGE_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
             STEPPING=$(STEPPING)
 

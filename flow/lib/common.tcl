@@ -10,6 +10,11 @@ set_thread_count $::env(THREADS)
 suppress_message PPL 70
 suppress_message ODB 394
 
+# Options that only the installed layout tool has
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 # Collect the kit views
 set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}

@@ -135,8 +135,18 @@ proc extract_corners {file} {
     }
 }
 
-# Repair setup, aiming past the constraints where the level asks for it
+# Repair setup, aiming past the constraints where the level asks for it.
+# Before detailed routing the repair sizes every cell for slack, on paths
+# that meet as well. A level can list the stages (named by their scripts)
+# where it sizes only the cells of failing paths instead.
 proc repair_setup {args} {
+    set stage [file rootname [file tail [info script]]]
+    if {[info exists ::setup_repair_few_cells] && [lsearch -exact $::setup_repair_few_cells $stage] >= 0} {
+        if {![info exists ::setup_repair_narrow]} {
+            error "setup repair: the layout tool's hooks give no repair of failing paths alone"
+        }
+        lappend args {*}$::setup_repair_narrow
+    }
     set aimed [expr {[info procs aim_setup_repair] ne ""}]
     if {$aimed} {
         aim_setup_repair 1

@@ -54,3 +54,10 @@ set release_delay_synchronizers {u_core_reset_sync u_flit_reset_sync}
 # about 160 um on M6 and M7, and in release 1.2's top the east half's input
 # slew reached 321.5 ps against the limit of 320.
 set quad_branch_repeater 1
+
+# Size only the cells of failing paths in the setup repairs of the global
+# route and routed repair stages. Sizing every cell there took the
+# repeaters on the quads' words from 5 to 12 drive, with 200 ps to spare on
+# their paths. The tree stage keeps its repair of every cell: without it
+# that stage ended 721 ps short.
+set setup_repair_few_cells {grt eco}

@@ -24,3 +24,10 @@ set lane_slot_offset -5.04
 # layout ended a scan chain on a spare flop, which then drove its scan_out
 # port straight, and sign-off wants a buffer at every port.
 set buffer_register_outputs 1
+
+# Let the clock trees end in edges of up to 70 ps at the registers. Without
+# a limit they ended in edges of about 35 ps, behind larger leaf buffers, and
+# drew 1.62 mW in the workload. With 70 ps the quad drew about
+# 0.3 mW less at the routed repair stage, and its rx_clk tree came out 30 ps
+# later with the same core_clk latency.
+set clock_sink_slew 70.0
