@@ -44,8 +44,8 @@ stepping_file = $(if $(STEPPING),flow/$(1)/$(STEPPING).tcl $(if $(filter n0,$(ST
 # Rewrite a stamp only when the content of its inputs changes
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.$$$$.new; { echo '$(1)'; cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 .PHONY: all ci-flow quad quad-synth quad-floorplan quad-place quad-abstract \

@@ -13,8 +13,8 @@ b1-source: $(B1_DIR)/source.done
 # Hash the file names as well, so that a new or removed file or bench patch rebuilds
 $(B1_DIR)/source.sha: $(B1_A0_FILES) $(B1_PATCHES) eco/b1.mk FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(B1_A0_FILES) $(B1_PATCHES)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "b1: sources changed"; fi
+	@new=$@.$$$$.new; { echo '$(B1_A0_FILES) $(B1_PATCHES)'; cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "b1: sources changed"; fi
 
 # Patch a fresh copy and move it in place only when every patch applies without fuzz
 $(B1_DIR)/source.done: $(B1_DIR)/source.sha

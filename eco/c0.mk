@@ -13,8 +13,8 @@ c0-source: $(C0_DIR)/source.done
 # Hash the file names as well, so that a new or removed file or patch rebuilds
 $(C0_DIR)/source.sha: $(C0_A0_FILES) $(C0_PATCHES) eco/c0.mk FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(C0_A0_FILES) $(C0_PATCHES)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "c0: sources changed"; fi
+	@new=$@.$$$$.new; { echo '$(C0_A0_FILES) $(C0_PATCHES)'; cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "c0: sources changed"; fi
 
 # Patch a fresh copy and move it in place only when every patch applies without fuzz
 $(C0_DIR)/source.done: $(C0_DIR)/source.sha
