@@ -55,19 +55,19 @@ margay_rxa_n0,bench_latency_cycles,21
 margay_rxa_n0,bench_respin_backlog_words,22
 margay_rxa_n0,bench_respin_latency_cycles,20
 margay_rxa_n0,bench_respin_threshold_latency_cycles,19
-margay_rxa_n0,cell_area_um2,9632.63
+margay_rxa_n0,cell_area_um2,9527.78
 margay_rxa_n0,core_area_um2,80247.2
 margay_rxa_n0,die_area_um2,81920
 margay_rxa_n0,excepted_endpoints,22
 margay_rxa_n0,exceptions,7
-margay_rxa_n0,hold_slack_ns,-0.010676
+margay_rxa_n0,hold_slack_ns,0.012216
 margay_rxa_n0,max_delays_ns,1.8
 margay_rxa_n0,period_ns,1
-margay_rxa_n0,power_mw,117.378
-margay_rxa_n0,setup_slack_ns,0.005412
+margay_rxa_n0,power_mw,115.662
+margay_rxa_n0,setup_slack_ns,0.025845
 margay_rxa_n0,synth_cells,33068
 margay_rxa_n0,timed_endpoints,48961
-margay_rxa_n0,wire_length_um,928603
+margay_rxa_n0,wire_length_um,928057
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -124,16 +124,16 @@ rxa_quad_n0,bench_latency_cycles,21
 rxa_quad_n0,bench_respin_backlog_words,22
 rxa_quad_n0,bench_respin_latency_cycles,20
 rxa_quad_n0,bench_respin_threshold_latency_cycles,19
-rxa_quad_n0,cell_area_um2,2459.37
+rxa_quad_n0,cell_area_um2,2433.77
 rxa_quad_n0,core_area_um2,6145.44
 rxa_quad_n0,die_area_um2,6561
 rxa_quad_n0,excepted_endpoints,2022
 rxa_quad_n0,exceptions,28
-rxa_quad_n0,hold_slack_ns,0.013014
+rxa_quad_n0,hold_slack_ns,0.01241
 rxa_quad_n0,max_delays_ns,1
 rxa_quad_n0,period_ns,1
-rxa_quad_n0,power_mw,13.708
-rxa_quad_n0,setup_slack_ns,0.098434
+rxa_quad_n0,power_mw,13.3689
+rxa_quad_n0,setup_slack_ns,0.09218
 rxa_quad_n0,synth_cells,16709
 rxa_quad_n0,timed_endpoints,13473
-rxa_quad_n0,wire_length_um,103595
+rxa_quad_n0,wire_length_um,103347
