@@ -11,7 +11,7 @@ SYNTH_RUN    = $(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl
 PNR       ?= laypnr
 PNR_FLAGS ?= -exit -no_splash -threads $(THREADS)
 PNR_HOOKS := tools/pnr_hooks.tcl
-PNR_RUN    = PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS)
+PNR_RUN    = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS)
 
 # Simulation and equivalence
 SIM       ?= poppy
