@@ -484,22 +484,21 @@ pins keep their order but not their positions, since the edges are longer.
      - N0 (release 1.2)
    * - workload power of the block
      - 115.1 mW
-     - 117.4 mW, over the goal of 117.0 mW
+     - 115.7 mW (goal at most 117.0 mW)
    * - static IR drop in the top, worst alignment of the bumps
      - 1.11% (VSS)
-     - 1.02% (VSS)
+     - 0.99% (VSS)
    * - static IR drop in a quad
      - 0.76%
-     - 0.50%
+     - 0.82% (VDD)
    * - setup slack at SS, top and quad
      - +35.0 ps and +99.1 ps
-     - +5.4 ps and +98.4 ps
+     - +25.8 ps and +92.2 ps
    * - hold slack at FF, top and quad
      - +10.1 ps and +9.1 ps
-     - +11.7 ps and +13.0 ps in ``func``; the top misses the removal check
-       of ``rst_n`` in shift by 10.7 ps
+     - +12.2 ps and +12.4 ps
 
-N0's quad is signed off and its top is not (README, Status). The power and
+Both N0 levels are signed off in release 1.2 (README, Status). The power and
 IR figures are estimates, because they count each register file at the
 specification's 1.5 mW.
 

@@ -1818,10 +1818,18 @@ runs/n0-floorplan.rst.
 Every quad's word goes to the crossbar at the strip's centre, so the longer
 pitch lengthens the wires that carry the quads' data in every cycle. In the
 first N0 layouts their repeaters drew 10.1 mW against 7.5 mW in C0, and the
-whole block about 118.3 mW in the workload (117.38 mW in release 1.2's run)
-against the goal of 117.0 mW. Three
-layout ideas against it gained nothing (runs/n0-floorplan.rst), so N0 misses
-its power goal, and the miss is listed in signoff/pending.
+whole block about 118.3 mW in the workload (117.38 mW in release 1.2's first
+run) against the goal of 117.0 mW. Three layout ideas against it gained
+nothing. The router's log then showed the cause: its setup repair before
+detailed routing resizes every cell on the paths it works on, so the top's
+global route stage sized 4,880 cells up and the quad's word repeaters went
+from BUFx5 to BUFx12f. N0 therefore repairs setup at the top's global route
+and routed repair stages with the fewest cells (``setup_repair_few_cells``),
+and builds the quad's clock trees to 70 ps edges at the registers
+(``clock_sink_slew``), which needs fewer and smaller tree buffers. The
+release 1.2 run of commit 0ed7c78 read 115.66 mW for the block, within the
+goal, with the repeaters from the quads to the crossbar at 9.18 mW
+(runs/n0-floorplan.rst, Power after release 1.2).
 
 Clock
 ~~~~~
@@ -1836,10 +1844,15 @@ balances the quads against the strip a second time on the wires of the
 global route stage's last route, after its repairs, then routes once more
 (``balance_after_route``). The clock report of each stage gives the quads'
 offset. It ended within 15 ps of the strip's mean in two of the N0 layouts
-of runs/n0-floorplan.rst, but in release 1.2's layout the west and east
-halves of the branch came out 45 ps apart (quads 0 and 1 at -42 and -35 ps,
-quads 2 and 3 at +8 and +7 ps), because the balance moves all four quads
-together. Balancing each half is still open.
+of runs/n0-floorplan.rst, but in release 1.2's first layout the west and
+east halves of the branch came out 45 ps apart (quads 0 and 1 at -42 and
+-35 ps, quads 2 and 3 at +8 and +7 ps), because the balance moves all four
+quads together. A repeater halfway along each half of the branch
+(``quad_branch_repeater``) keeps the halves alike. A balance of each half by
+delay buffers, set from the global route's estimate, disagreed with the
+extracted wires and was dropped. In the release 1.2 run of commit 0ed7c78
+the quads stand 4.1 to 15.6 ps before the strip's mean at SS: nearer to it
+than A0's 15.9 to 20.5 ps after it, but before it rather than after.
 
 Supply and spares
 ~~~~~~~~~~~~~~~~~

@@ -774,6 +774,28 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,742
      - ``n0-floorplan.rst``
+   * - 10:36
+     - quad
+     - final, N0 with 70 ps clock edges at the registers (release 1.2, 0ed7c78)
+     - 150.0 x 43.74
+     - +81.9
+     - 0
+     - +12.1
+     -
+     - 0
+     - 3,410
+     - ``release-1.2.rst``
+   * - 10:40
+     - top
+     - final, N0 with setup repair on the fewest cells (release 1.2, 0ed7c78)
+     - 640.0 x 128.0
+     - +40.3
+     - 0
+     - +12.8
+     -
+     - 0
+     - 39,718
+     - ``release-1.2.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -799,7 +821,10 @@ The rows from 00:22 on 2026-12-22 are N0's, on C0's RTL: the floorplan and
 clock runs of ``n0-floorplan.rst``, whose overflow is that of the flow's
 global route of the placed top against the reduced capacity, and the final
 databases of the working build at commits 58023b6, c7a0d25 (which the
-release 1.2 run built again byte for byte), ea1a723 and da7ea79.
+first release 1.2 run built again byte for byte), ea1a723 and da7ea79. The
+rows of 10:36 and 10:40 are the flow's final reports of the second release
+1.2 run, of commit 0ed7c78 on a clean clone; the power trials between them
+and da7ea79 are in ``n0-floorplan.rst`` (Power after release 1.2).
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)
@@ -821,5 +846,6 @@ against the reduced capacity, yellow to red for one to six tracks over).
 way from C0's routed databases of the working build: the top's density from
 the DEF of the routed repair, before fill, and the quad from its final DEF.
 ``margay_rxa_n0-routed.png`` and ``rxa_quad_n0-route.png`` are drawn the same
-way from N0's routed databases of the working build at commits 58023b6, c7a0d25 (which the
-release 1.2 run built again byte for byte), ea1a723 and da7ea79.
+way from N0's routed databases of a clean build of commit 742523b, whose N0
+final netlists and DEF equal those of the release 1.2 run of commit 0ed7c78
+byte for byte.

@@ -310,9 +310,10 @@ run, in which run 5 reads 88.28 mW for the top with its register files):
      - +40.0 ps
      - no
 
-None cut the power, so the workload power of N0 stays over the goal of
-117.0 mW, and ``margay_rxa_n0:goals:power_mw`` stands in signoff/pending with
-this cause. The quads' wires could only be shortened by moving the crossbar's
+None cut the power, so the workload power of N0 stayed over the goal of
+117.0 mW in release 1.2's first run, and ``margay_rxa_n0:goals:power_mw``
+stood in signoff/pending with this cause until the changes of the section
+Power after release 1.2 met the goal. The quads' wires could only be shortened by moving the crossbar's
 register off the strip's centre or by gating the quads' words at their source
 (tried in C0 and dropped on timing), and both change what N0 must keep as C0.
 
@@ -345,6 +346,88 @@ with the sign-off's ``--only slack,electrical`` and ``make own-checks-n0``:
      - -11.6 to -22.5 ps
 
 Every own check of N0 passed on both. Neither has had a whole sign-off run.
+
+Power after release 1.2
+-----------------------
+
+Release 1.2's first top run read 117.38 mW for the whole block: 62.55 mW in
+the top's cells and flit buffer and 13.71 mW in each quad. The cause of the
+miss was found in the router's log. Its setup repair before detailed routing
+sizes every cell that lies on a path it works on, not only the worst: at the
+top's global route it resized 7,534 cells, 4,880 of them upwards, and in the
+quad it took the lanes' word repeaters from BUFx5 to BUFx12f. The earlier
+power recovery idea had sized cells back only after that. Two changes follow
+from it: setup repair that stops once a path meets its target and touches the
+fewest cells, and, in the quad, clock edges held to 70 ps at the registers so
+that the tree needs fewer and smaller buffers. Each run below started from
+the working build of commit da7ea79 (top part 62.73 mW, quad 13.71 mW) and
+was judged with the sign-off's ``--only power,slack,electrical,clocks``;
+the quad's tree variants were judged first by ``make stage-power
+POWER_STAGE=eco`` (quad cells and macros, 29.35 mW at da7ea79).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - power
+     - setup, FF hold
+     - kept
+   * - 10
+     - top: narrow setup repair at the global route and the routed repair
+     - top part 62.32 mW, block 117.15 mW with da7ea79's quads
+     - +19.1 ps, +11.8 ps
+     - yes
+   * - 11
+     - quad: narrow setup repair after the tree, at the global route and
+       the routed repair
+     - quad 13.62 mW
+     - slack and electrical passed
+     - no (run 12)
+   * - 12
+     - run 11's quads under run 10's top
+     - top part 62.67 mW, block 117.17 mW
+     - slack and electrical passed
+     - no: the top lost what the quads gained
+   * - 13
+     - run 12 with the two halves of the quads' clock branch balanced by
+       delay buffers and a smaller repeater on the early half
+     - not read
+     - the project's clock report read +5.6 to +33.0 ps for the quads
+       against +4.9 to +13.7 ps in run 12
+     - no: the global route's estimate, from which the balance was set,
+       disagreed with the extracted wires
+   * - q1
+     - quad tree with clusters of 40 sinks
+     - quad at the routed repair 29.66 mW
+     -
+     - no
+   * - q2
+     - quad tree with 70 ps edges at the registers
+     - 29.03 mW at the routed repair; 13.37 mW at sign-off
+     - +92.2 ps, +12.4 ps; electrical and clocks passed
+     - yes
+   * - q3
+     - clusters of 40 and the tree built from BUFx4, BUFx6f and BUFx8
+     - 29.22 mW at the routed repair
+     -
+     - no
+   * - 15
+     - q2's quads under run 10's top (commit 6d6d06b)
+     - signed off in release 1.2's second run (runs/release-1.2.rst)
+     - +40.3 ps, +12.8 ps in the flow's final report
+     - yes
+
+In q2 the quad's trees read 139.5 to 144.9 ps of insertion on ``core_clk``
+and 210.6 to 230.0 ps on ``rx_clk``, with 19.4 ps of skew and a worst edge
+of 69.8 ps. Run 15's quads stand 4.1 to 15.6 ps before the strip's mean at
+SS in the project's clock report. Run 15's own sign-off run was cut off with
+the machine; its figures come from the release run of its layout, which
+read 115.66 mW for the block (top part 62.19 mW, quads 13.37 mW each), setup
++25.8 ps and hold +12.2 ps at the top (runs/release-1.2.rst). The
+narrow repair and the tree's edge are options of the router, set in its
+hooks; the flow names the stages that use them (``setup_repair_few_cells``
+in the top's N0 settings, ``clock_sink_slew`` in the quad's).
 
 Not checked
 -----------
