@@ -305,7 +305,12 @@ Own checks of N0
        'PNR_HOOKS=tools/pnr_hooks.tcl'``. The tools' make include put the
        hook variable's assignment in front of the layout tool, and these
        recipes put ``timeout`` in front of that. Commit 04131d0 runs the tool
-       through ``env``. These four are open on the release layout.
+       through ``env``. ``make own-checks-n0`` at commit 04131d0 on the
+       release run's build (15:28 to 15:32) then passed all eight checks:
+       flat timing setup +28.3 ps at SS, hold +37.6 ps at SS and +12.3 ps
+       at FF; respin reserve 224.7, 214.0, 230.7 and 223.3 ps; no strip
+       overflow; 0 of 1,044 lane and clock pins outside their slots and
+       chains of at most 250 flops.
 
 The CI run of commit 742523b on a clean clone passed its 24 steps, the
 lane-slot check on N0's placement (step ``floorplan-n0``) among them.
