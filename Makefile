@@ -450,6 +450,7 @@ SIGNOFF_CONFIGS  ?= $(N0_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
+N0_HASHES        := runs/release-1.2.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -504,6 +505,13 @@ signoff: quad-handoff top-handoff b1 c0 n0 signoff/$(TOP).bumps.toml signoff/$(T
 	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-c0.log; \
 	    configs="$(C0_CONFIGS) $$configs"; \
 	fi; \
+	if $(MAKE) --no-print-directory release-check-n0 > $(SIGNOFF_LOGS)/release-check-n0.log 2>&1; then \
+	    echo "signoff: N0 equals release 1.2, whose sign-off stands"; \
+	else \
+	    echo "signoff: N0 differs from release 1.2, so it is signed off again"; \
+	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-n0.log; \
+	    configs="$(N0_CONFIGS) $$configs"; \
+	fi; \
 	if $(MAKE) --no-print-directory release-check-a0 > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
 	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
 	else \
@@ -526,13 +534,16 @@ signoff: quad-handoff top-handoff b1 c0 n0 signoff/$(TOP).bumps.toml signoff/$(T
 	exit $$status
 
 # Compare A0's and B1's final netlists and DEF with those of release 1.0, and
-# C0's with those of release 1.1. The build of each release's commit from a
-# clean clone wrote its list with make release-hashes or release-hashes-c0.
-.PHONY: release-check release-check-a0 release-check-c0 release-hashes release-hashes-c0 signoff-runs
+# C0's with those of release 1.1, and N0's with those of release 1.2. The build
+# of each release's commit from a clean clone wrote its list with make
+# release-hashes, release-hashes-c0 or release-hashes-n0.
+.PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-hashes release-hashes-c0 \
+        release-hashes-n0 signoff-runs
 RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
 C0_FILES       = $(foreach level,$(C0_BUILD)/$(QUAD) $(C0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
+N0_FILES       = $(foreach level,$(N0_BUILD)/$(QUAD) $(N0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
-release-check: release-check-a0 release-check-c0
+release-check: release-check-a0 release-check-c0 release-check-n0
 
 release-check-a0:
 	sha256sum --check $(RELEASE_HASHES)
@@ -543,8 +554,14 @@ release-check-c0:
 release-hashes: quad-handoff top-handoff b1
 	sha256sum $(RELEASE_FILES) > $(RELEASE_HASHES)
 
+release-check-n0:
+	sha256sum --check $(N0_HASHES)
+
 release-hashes-c0: c0
 	sha256sum $(C0_FILES) > $(C0_HASHES)
+
+release-hashes-n0: n0
+	sha256sum $(N0_FILES) > $(N0_HASHES)
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 

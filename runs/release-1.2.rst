@@ -42,6 +42,22 @@ N0's synthesized netlists are C0's, byte for byte (SHA-256 of ``synth.v``,
 C0 and N0 of this run): quad ``da29380c68141b52f3df...``, top
 ``b9b1b9199039444d1440...``.
 
+N0's hashes
+~~~~~~~~~~~
+
+This run recorded no hashes of N0. They were taken later, on a new clean clone
+of commit 0ed7c78 built with ``make -j3 n0 THREADS=8`` (2026-12-22, 16:57 to
+17:03), as ``make release-hashes-n0`` writes them, into
+``runs/release-1.2.sha256``. ``make release-check-n0`` compares a build with
+them, and ``make signoff`` signs N0 off again where one differs. A build of commit 86f7c91,
+whose sources and flow are those of 0ed7c78, in another folder (17:00 to
+17:05) gave the same four hashes::
+
+    build/n0/rxa_quad/final.v: OK
+    build/n0/rxa_quad/final.def: OK
+    build/n0/margay_rxa/final.v: OK
+    build/n0/margay_rxa/final.def: OK
+
 Sign-off of N0
 ~~~~~~~~~~~~~~
 
