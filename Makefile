@@ -770,6 +770,7 @@ include eco/b1.mk
 include eco/c0.mk
 include eco/c0-equiv.mk
 include flow/n0.mk
+include eco/n1.mk
 include tests/lockstep/lockstep.mk
 
 # Hand-off views of A0, B1 and C0, each revision into a folder of its own

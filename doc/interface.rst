@@ -845,3 +845,165 @@ Software can't tell C0 from B1. The ``ID`` register reads ``32'h4D52_5841``,
 unmapped address still makes a packet malformed, so a revision field or a new
 register would break software that checks B1. The switch's own stepping
 identifier tells C0 from B1.
+
+Revision N1
+-----------
+
+N1 is N0, which has C0's function in the outline of the 640 um port, with the
+SKP removal threshold in a configuration register that firmware sets. Every
+other port, register, address and reset value is C0's. Where this section
+differs from the sections above, it applies to N1.
+
+SKIP_CFG register
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - ``8'h0A``
+     - ``SKIP_CFG``
+     - 5:0
+     - read, write
+     - 24
+     - removal threshold T in words, 22 to 51
+   * -
+     -
+     - 31:6
+     - read
+     - 0
+     - reserved, reads 0
+
+Each lane sets its fill flag (``q2t_fill_high``) when it holds more than T
+words, where B1 and C0 use 24. The flag keeps every use that it has in C0: the
+removal of a voted ordered-set word behind the head in the same read, and the
+park timeout of a waiting link. With the reset value, N1 behaves as N0.
+
+A write whose bits 5:0 lie outside 22 to 51 is malformed, as a write of a
+reserved bifurcation is: ``CFG_ERRORS`` counts it and ``SKIP_CFG`` keeps its
+value. Bits 31:6 of a write are ignored.
+
+Range of the threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The range comes from the lane FIFO. The latency bound does not set it, since
+its definition leaves out the elastic fill above the low-water mark, and that
+definition stays as it is. Counts are in words, one word a cycle.
+
+The upper end keeps a lane below the fill at which its write side sees the
+FIFO full (64 words by the write side's own count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - words
+   * - the flag sets at T + 1
+     - T + 1
+   * - write pointer synchronizer: the read side sees a write up to 3 cycles late
+     - 3
+   * - loop from the fill to the first removal, or to the first discard of a
+       park timeout (flag register, the top's ``t2q_skip_en`` or ``t2q_flush``
+       register, the quad's command register, the read pointer)
+     - 4
+   * - read pointer synchronizer: the write side sees a read up to 3 cycles late
+     - 3
+   * - drift over the longest SKP interval at +300 ppm (64 flits of 8 words a
+       lane at x4 and an ordered set of 9 words, 521 words, 0.16 words, rounded up)
+     - 1
+
+T + 12 must stay below 64, so T is at most 51.
+
+The lower end keeps the flag above the fill that a link needs while it
+releases and streams, so that no lane removes an ordered-set word that the
+deskew still needs and no parked lane of a waiting link times out while a
+later lane of its link is still on its way to the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - words
+   * - low-water mark (``q2t_fill_low``)
+     - 3
+   * - read-command loop (a hold or a release reaches the fill flags 3 cycles
+       later)
+     - 3
+   * - release backlog: skew between the lanes of a link
+     - 16
+
+T must be at least 3 + 3 + 16 = 22.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let W be the ``core_clk`` edge at which the write's data word is taken
+(``cfg_in_valid``, ``cfg_in_ready`` and ``cfg_in_last`` high). ``SKIP_CFG``
+holds the new value from edge W + 2, as every register does after a write. A
+read whose header is taken after W returns it. Each quad loads its copy of the
+register on every edge, so all four copies hold the new value from edge W + 3,
+and all 16 fill flags registered at edge W + 4 are the first that compare with
+it. The flags registered up to edge W + 3 compare with the old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane's fill at the compare
+     - flag up to edge W + 3
+     - flag from edge W + 4
+   * - equal to the old threshold
+     - low
+     - high if the new threshold is lower, else low
+   * - equal to the new threshold
+     - high if the new threshold is higher, else low
+     - low
+
+A write while a link streams changes nothing else: the link goes on
+streaming, and the next removal decision uses the flag of that cycle. A write
+while a link is parked or down reaches that link's lanes on the same edge as
+every other lane, because the copy is clocked by ``core_clk`` ahead of any
+clock gate of the FIFOs.
+
+Resets
+~~~~~~
+
+``rst_n`` resets ``SKIP_CFG`` to 24, and the quads' copies load 24 on the
+next edge, so the first read of ``SKIP_CFG`` after ``rst_n`` returns 24. A soft
+reset of quad q (``SOFT_RESET`` bit q) leaves ``SKIP_CFG`` and the quad's copy
+as they are, since the copy is reloaded every cycle. A read of ``SKIP_CFG``
+taken in the first cycle after a soft reset returns the value last written.
+
+Partition port
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``t2q_skip_threshold``
+     - 6
+     - in
+     - ``core_clk``
+     - removal threshold T, loaded into the quad's copy on every edge
+
+``q2t_fill_high`` is high when the lane holds more than T words.
+
+Equality with N0
+~~~~~~~~~~~~~~~~
+
+Address ``8'h0A`` is unmapped in N0, so a packet that reads or writes it is
+malformed there. Until the first packet that addresses ``8'h0A``, N1's outputs
+equal N0's in every cycle in functional mode. From that packet on they may
+differ: a read of ``SKIP_CFG`` is answered in N1, an in-range write changes
+the threshold, and neither counts in ``CFG_ERRORS``. The ``ID`` register
+still reads ``32'h4D52_5841``, and software tells N1 from N0 by a read of
+``SKIP_CFG``, which N1 answers and N0 counts as malformed.
