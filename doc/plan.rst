@@ -1954,3 +1954,98 @@ of commit 3ced7f0; B1's figures are in the section B1 respin above.
      - at least 120 ps on the reserved paths
      - 292.0 ps or more on every reserved path, fill-high flags included
      - ``make own-b1-reserve`` in the release run (runs/own-checks.rst)
+
+Revision N1
+-----------
+
+N1 is N0 with one late functional change: the SKP removal threshold that B1
+fixed at 24 words comes from a configuration register, ``SKIP_CFG`` at
+``8'h0A`` (the interface specification, section Revision N1), because the
+second die's PHY supplier has not yet given its SRIS figure. The change is
+made as scripted ECO stages on N0's routed databases of both levels, with
+N0's placement kept. N0 stays buildable and released as it is, and ``make
+n1`` builds N1 from it into ``build/n1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - N0
+     - N1
+   * - function
+     - C0's, each lane's fill flag set above 24 words
+     - C0's with ``SKIP_CFG``, reset 24, range 22 to 51
+   * - quad ports
+     - N0's
+     - N0's and ``t2q_skip_threshold[5:0]``, six new pins on the north edge
+       between N0's pins
+   * - top ports, pins, pin order, outline
+     - A0's ports and order in the 640.0 x 128.0 um outline
+     - N0's
+   * - layout
+     - N0's flow
+     - ECO stages on N0's routed databases before fillers, then fillers
+   * - ECO size
+     -
+     - at most 1% of each level's placed cells added (200 in a quad, 767 in
+       the top), no N0 cell moved
+   * - targets
+     - N0's locked limits and release 1.2's targets
+     - the same, the 120 ps reserve on every lane's fill-high path included
+
+Path of the threshold
+~~~~~~~~~~~~~~~~~~~~~
+
+``SKIP_CFG`` stands in the configuration unit (``u_cfg.u_regs``) with the
+other registers, in the configuration region at the west end of the strip.
+Its six bits go straight to the new pins of all four quads, as the receive
+settings do, because every quad port is registered inside the quad. Each quad
+loads its copy (``u_read.skip_threshold_q``) on every edge, beside its
+``t2q_`` command registers, and each lane's fill compare reads the copy in
+place of the constant. No timing exception is added: the path from the
+register to each copy and the path from the copy to each lane's fill flag are
+one-cycle paths of ``core_clk``.
+
+The longest of them runs from the register to quad 3's pins, about 600 um of
+strip. With the slow-corner figures of the port budgets (74 ps clock to
+output, about 105 ps per 100 um of buffered M4, 30 ps setup and 30 ps of
+register skew to the mean at each level) it needs about 74 + 630 + 30 + 60 =
+794 ps of the 970 ps that the cycle leaves after the uncertainty. Inside the
+quad, the compare of the 7-bit fill with the 6-bit copy adds about three gate
+levels to the fill-high path, whose reserve of 120 ps at the slow corner
+the own check ``b1-reserve`` holds, the new compare included.
+
+ECO method
+~~~~~~~~~~
+
+No tool computes a functional patch, so each level's stage copies the fan-in
+cones of the changed registers from the patched RTL's synthesized netlist
+(``make n1-synth``) into N0's routed database before fillers
+(``build/n0/LEVEL/eco.odb``). Register names match between the two netlists,
+and the cones stop at registers, ports and the kept fill nets. Gates of N0
+whose function the new cones replace are then dead and are removed, and each
+is listed. The new cells are placed near their loads and legalized with every
+N0 cell locked, the touched nets are routed again on any layer, and fillers
+go in last, as in N0's final stage. The quad comes first, and the top is
+changed on the N1 quad's views. The sign-off's equivalence check proves each
+level's ECO netlist against the patched RTL resynthesized.
+
+Every new flop takes an ungated ``core_clk`` leaf: in the quad the leaf of
+the ``t2q_`` release and skip-enable registers, in the top one of the
+configuration region. A copy behind a FIFO's clock gate would keep the old
+threshold while its link is parked, so the stage traces each new flop's clock
+back to ``core_clk`` and stops on a clock gate. The new flops are scan flops,
+stitched into ``core_clk`` chains that have room near them, within the same
+scan ports and at most 250 flops a chain.
+
+Figures that judge it
+~~~~~~~~~~~~~~~~~~~~~
+
+Both N1 configurations (``signoff/rxa_quad_n1.toml`` and
+``signoff/margay_rxa_n1.toml``) include N0's locked limits of their level,
+with a ``[frozen]`` table against N0's routed database before fillers. The
+quad's keeps ports, pins, pin order and outline with the six new pins as its
+one exception, and the top's keeps all four. The frozen check gives the cells
+added, removed, resized and moved and the nets rerouted, and the goals hold
+the cells added to 1% and the cells moved to none. The project's floorplan
+check holds every N0 pin of the quad to its N0 shape and place, in CI too.
