@@ -255,10 +255,86 @@ their quad report was of a quad run on another build of the same layout, so
 the top's ``levels`` check did not accept it and took no current from the
 quads. With the quads' current, release 1.2's first top run read 0.97% on
 VDD and 1.02% on VSS at this alignment. The other three alignments were not
-run again with the quads' current. With the bump rows at 20, 60 and 100 um, 51
-bumps reach the die against 68 at a shift of 0, 0. The drops are lower than
-C0's 1.11% because the quads, which draw most of the current, lie under a
-taller strip of straps at the same pitch and the die is 51 um longer.
+run again with the quads' current until the runs below. With the bump rows at
+20, 60 and 100 um, 51 bumps reach the die against 68 at a shift of 0, 0. The
+drops are lower than C0's 1.11% because the quads, which draw most of the
+current, lie under a taller strip of straps at the same pitch and the die is
+51 um longer.
+
+Bumps with the quads' current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four alignments were run again on 2026-12-22 with the quads' current, on
+the build of release 1.2's commit 0ed7c78 from a clean clone. The top takes
+each quad's power from the quad's own sign-off run, and its ``levels`` check
+accepts only a whole run that passed, so the quad had a whole run first
+(17:32 to 17:43). It passed 30 checks and read 13.37 mW, as in the release.
+Its ``frozen`` check compares the quad with A0's, which that build does not
+hold, so A0's quad was laid out from the same commit into a folder of its
+own, and its ``final.def`` and ``final.v`` equal release 1.0's
+(runs/release-1.0.sha256).
+
+The runs were started in the project's folder, whose RTL, constraints and
+sign-off settings equal those of commit 0ed7c78. Give the build's folders
+relative to the project's root (``-D quad=../rel12/build/n0/rxa_quad``),
+because the quad's run lists only such files among its inputs. With the same
+folders given as absolute paths, the top's ``levels`` check found no run that
+had judged the quad's GDS.
+
+Each alignment then had a top run with ``--only ir``, from a copy of
+``signoff/margay_rxa_n0.toml`` that includes that alignment's bump file,
+written by ``scripts/bump_sources.py`` with the arguments of the Makefile's
+N0 rule. The sign-off command reads a configuration outside ``signoff/``
+and takes its paths from the project's root. The runs at 0, 0 and 0, 20 ran
+from 17:44 to 17:54, and those at 20, 0 and 20, 20 from 17:56 to 18:07. In
+each, the analysis drew 115.66 mW, of which 13.37 mW stood at each quad's
+centre, and ``scripts/bump_currents.py`` counts 165.2 mA entering each net
+through the bumps. At 0, 20 the report gives release 1.2's figures::
+
+    drop/VDD: 0.93786 % (at most 2), 6.56 mV at u_quad1 (240.003, 27.46)
+    drop/VSS: 0.99429 % (at most 2), 6.96 mV at u_quad1 (240.003, 30.16)
+
+.. list-table::
+   :header-rows: 1
+
+   * - array shift (um)
+     - bumps on the die, VDD and VSS
+     - VDD
+     - VSS
+   * - 0, 0
+     - 34, 34
+     - 1.15%
+     - 0.67%
+   * - 20, 0
+     - 32, 32
+     - 1.24%
+     - 0.94%
+   * - 0, 20
+     - 26, 25
+     - 0.94%
+     - 0.99%
+   * - 20, 20
+     - 24, 24
+     - 1.27%
+     - 0.96%
+
+Every worst node lies at a quad's centre, where the analysis draws the quad's
+current. With no shift in x, a column of bumps runs through each quad's
+centre. At 0, 20 a VDD bump stands 7.5 um below the VDD node, and at 0, 0 a
+VSS bump stands 10 um above the VSS node while the VDD bump below lies on the
+die's edge with half its pad off the die. With a shift of 20 um in x, each
+centre lies midway between two columns, and VDD reads its largest drops.
+
+VDD is worst at 20, 20 (1.27%, at quad 2) and VSS at 0, 20 (0.99%), so no
+alignment is the worst for both nets. N1 signs off at 20, 20
+(``N1_BUMP_OFFSET``), whose VDD drop is the largest of the eight figures.
+Its VSS drop is 0.04 points under the worst one. Every alignment meets the
+top's limit of 2%. With the quads' current, N0's worst drop lies above C0's
+1.11%, so the comparison with C0 above holds only for the runs without that
+current.
+
+Only the IR check was run on the top at these alignments, at the typical
+corner as the check does.
 
 Power
 -----
