@@ -183,7 +183,8 @@ comma        := ,
 CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad coverage-top \
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state \
-            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0
+            design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0 \
+            design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -294,6 +295,32 @@ ci-floorplan-n0: ci-n0-place
 	    $(PNR_RUN) scripts/check_floorplan.tcl && \
 	    LEVEL=$(TOP) STEPPING=n0 DEF=$(N0_BUILD)/$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) QUAD_DIR=$(N0_BUILD)/$(QUAD) \
 	    $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# N1 sources and bench, and its mutants. The top's source checks read none of
+# the quad's views, so they run before the quad's ECO.
+quad_n1_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD)_n1.toml
+top_n1_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(TOP)_n1.toml
+
+ci-design-n1: $(MACRO_LIB)
+	$(call ci_step,design-n1,$(MAKE) --no-print-directory n1-source && \
+	    $(quad_n1_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD)_n1 && \
+	    $(top_n1_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP)_n1)
+
+ci-mutants-quad-n1: ci-design-n1
+	$(call ci_step,mutants-quad-n1,$(quad_n1_signoff) --only mutants --out $(CI_OUT)/$(QUAD)_n1-mutants)
+
+ci-mutants-top-n1: ci-design-n1
+	$(call ci_step,mutants-top-n1,$(top_n1_signoff) --only mutants --out $(CI_OUT)/$(TOP)_n1-mutants)
+
+# N0's routed quad, the N1 ECO on it, and the check that every N0 pin of the
+# quad keeps its net, layer, shape and place. N0's quad is routed after its
+# placement step, which builds the same folder.
+ci-n1-quad: ci-n0-place ci-design-n1
+	$(call ci_step,n1-quad,$(MAKE) --no-print-directory n0-quad && $(MAKE) --no-print-directory n1-quad)
+
+ci-floorplan-n1: ci-n1-quad
+	$(call ci_step,floorplan-n1,$(MAKE) --no-print-directory own-pins-held BUILD=$(N1_BUILD) \
+	    PINS_HELD_DEF=$(N0_BUILD)/$(QUAD)/final.def)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
@@ -416,16 +443,18 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 
 # Sign-off of every level and revision
 #
-# Builds A0, B1, C0 and N0 of both levels to GDS and views. A0 and B1 were
-# signed off in release 1.0 and C0 in release 1.1, and their sign-off stands
-# while their final netlists and DEF are those of their release
-# (runs/release-1.0.sha256 and runs/release-1.1.sha256); where one differs,
-# the configurations of that release run again. Then the sign-off command runs
-# on N0: each quad first, then the top on that quad's views, whose levels
-# check reads the quad's run. Then the project's own checks of each revision
-# that ran. Each part runs even when one before it fails, and the target fails
-# if any did. A run that ends open (every miss listed in signoff/pending)
-# counts as run. SIGNOFF_CONFIGS names the configurations to run instead.
+# Builds A0, B1, C0, N0 and N1 of both levels to GDS and views. A0 and B1 were
+# signed off in release 1.0, C0 in release 1.1 and N0 in release 1.2, and their
+# sign-off stands while their final netlists and DEF are those of their release
+# (runs/release-1.0.sha256, runs/release-1.1.sha256 and
+# runs/release-1.2.sha256); where one differs, the configurations of that
+# release run again. Then the sign-off command runs on N1: each quad first,
+# then the top on that quad's views, whose levels check reads the quad's run.
+# Then the project's own checks of every revision, A0, B1, C0, N0 and N1,
+# whether or not its configurations ran. Each part runs even when one before it
+# fails, and the target fails if any did. A run that ends open (every miss
+# listed in signoff/pending) counts as run. SIGNOFF_CONFIGS names the
+# configurations to run instead.
 #
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 # SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
@@ -445,9 +474,11 @@ SIGNOFF_PARALLEL ?= 4
 RELEASE_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
 C0_CONFIGS       := $(QUAD)_c0 $(TOP)_c0
 N0_CONFIGS       := $(QUAD)_n0 $(TOP)_n0
-ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS)
-SIGNOFF_CONFIGS  ?= $(N0_CONFIGS)
+N1_CONFIGS       := $(QUAD)_n1 $(TOP)_n1
+ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS) $(N1_CONFIGS)
+SIGNOFF_CONFIGS  ?= $(N1_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
+OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-checks-n1
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
 N0_HASHES        := runs/release-1.2.sha256
@@ -468,6 +499,15 @@ signoff/$(TOP)_n0.bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow
 	    --floorplan flow/$(TOP)/floorplan.tcl \
 	    --offset-x $(word 1,$(N0_BUMP_OFFSET)) --offset-y $(word 2,$(N0_BUMP_OFFSET)) --out $@
 
+# N1's outline, which is N0's, under the same array. Its alignment is set apart
+# from N0's, because the quads' current decides which one gives the largest drop.
+N1_BUMP_OFFSET ?= 20 20
+
+signoff/$(TOP)_n1.bumps.toml: scripts/bump_sources.py flow/$(TOP)/setup.tcl flow/$(TOP)/n0.tcl flow/$(TOP)/floorplan.tcl
+	python3 -B scripts/bump_sources.py --setup flow/$(TOP)/setup.tcl --setup flow/$(TOP)/n0.tcl \
+	    --floorplan flow/$(TOP)/floorplan.tcl \
+	    --offset-x $(word 1,$(N1_BUMP_OFFSET)) --offset-y $(word 2,$(N1_BUMP_OFFSET)) --out $@
+
 # Folders of each configuration
 SIGNOFF_ARGS_$(QUAD)    = -D quad=$(QUAD_DIR)
 SIGNOFF_ARGS_$(TOP)     = -D quad=$(QUAD_DIR) -D quad_views=$(QUAD_DIR)/views -D top=$(TOP_DIR) \
@@ -481,6 +521,9 @@ SIGNOFF_ARGS_$(TOP)_c0  = -D a0=$(TOP_DIR) -D quad=$(C0_BUILD)/$(QUAD) -D quad_v
 SIGNOFF_ARGS_$(QUAD)_n0 = -D a0=$(QUAD_DIR) -D quad=$(N0_BUILD)/$(QUAD)
 SIGNOFF_ARGS_$(TOP)_n0  = -D a0=$(TOP_DIR) -D quad=$(N0_BUILD)/$(QUAD) -D quad_views=$(N0_BUILD)/$(QUAD)/views \
                            -D top=$(N0_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n0
+SIGNOFF_ARGS_$(QUAD)_n1 = -D n0=$(N0_BUILD)/$(QUAD) -D quad=$(N1_BUILD)/$(QUAD)
+SIGNOFF_ARGS_$(TOP)_n1  = -D n0=$(N0_BUILD)/$(TOP) -D quad=$(N1_BUILD)/$(QUAD) -D quad_views=$(N1_BUILD)/$(QUAD)/views \
+                           -D top=$(N1_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n1
 
 # Print each run's verdict, and fail if a run failed
 define signoff_verdicts
@@ -494,7 +537,8 @@ exit $$status
 endef
 
 .PHONY: signoff signoff-release signoff-verdicts
-signoff: quad-handoff top-handoff b1 c0 n0 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml $(MACRO_LIB)
+signoff: quad-handoff top-handoff b1 c0 n0 n1 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml \
+         signoff/$(TOP)_n1.bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
 	@status=0; configs="$(SIGNOFF_CONFIGS)"; \
@@ -521,16 +565,9 @@ signoff: quad-handoff top-handoff b1 c0 n0 signoff/$(TOP).bumps.toml signoff/$(T
 	fi; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_CONFIGS="$$configs" signoff-runs; \
 	$(MAKE) --no-print-directory SIGNOFF_CONFIGS="$$configs" signoff-verdicts || status=1; \
-	case " $$configs " in *" $(QUAD) "*) \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    $(MAKE) --no-print-directory own-checks-b1 || status=1;; \
-	esac; \
-	case " $$configs " in *" $(QUAD)_c0 "*) \
-	    $(MAKE) --no-print-directory own-checks-c0 || status=1;; \
-	esac; \
-	case " $$configs " in *" $(QUAD)_n0 "*) \
-	    $(MAKE) --no-print-directory own-checks-n0 || status=1;; \
-	esac; \
+	for checks in $(OWN_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$checks || { echo "signoff: $$checks failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Compare A0's and B1's final netlists and DEF with those of release 1.0, and
@@ -606,6 +643,8 @@ $(SIGNOFF_LOGS)/$(TOP)_c0.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
 $(SIGNOFF_LOGS)/$(TOP)_c0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_c0.status
 $(SIGNOFF_LOGS)/$(TOP)_n0.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
 $(SIGNOFF_LOGS)/$(TOP)_n0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
+$(SIGNOFF_LOGS)/$(TOP)_n1.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
+$(SIGNOFF_LOGS)/$(TOP)_n1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
 ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
 $(foreach config,$(ALL_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
@@ -740,14 +779,17 @@ own-b1-reserve:
 	$(call TIMING_ENV,$(QUAD)) LEVEL=$(QUAD) CORNER=SS OUT_DIR=$(OWN_OUT)/b1_reserve \
 	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/b1_reserve/b1_reserve.log scripts/b1_reserve.tcl
 
-# Overflow of a global route of the top's placement at the full track count
+# Overflow of a global route of the top's placement at the full track count.
+# STRIP_STAGE_DIR holds the placement to route as grt.odb.
+STRIP_STAGE_DIR ?= $(TOP_DIR)
+
 own-strip-congestion:
 	@mkdir -p $(OWN_OUT)/strip
 	rm -f $(OWN_OUT)/strip/congestion.rpt $(OWN_OUT)/strip/routed
-	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
+	LEVEL=$(TOP) BUILD_DIR=$(STRIP_STAGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_TOUCH="$(DONT_TOUCH)" \
 	    SDC=$(TOP_SDC) QUAD_DIR=$(QUAD_DIR)/views OUT_DIR=$(OWN_OUT)/strip \
 	    $(OWN_TIMEOUT) $(PNR_RUN) -log $(OWN_OUT)/strip/strip_route.log scripts/strip_route.tcl
-	python3 -B scripts/strip_congestion.py --report $(OWN_OUT)/strip/congestion.rpt --before $(TOP_DIR)/grt.odb \
+	python3 -B scripts/strip_congestion.py --report $(OWN_OUT)/strip/congestion.rpt --before $(STRIP_STAGE_DIR)/grt.odb \
 	    --after $(OWN_OUT)/strip/routed
 
 # Setup slack from each quad's gathered word to the crossbar register at the
@@ -771,13 +813,17 @@ include eco/c0.mk
 include eco/c0-equiv.mk
 include flow/n0.mk
 include eco/n1.mk
+include flow/n1.mk
+include flow/n1-checks.mk
 include tests/lockstep/lockstep.mk
+include tests/n1/n1.mk
 
-# Hand-off views of A0, B1 and C0, each revision into a folder of its own
+# Hand-off views of A0, B1, C0, N0 and N1, each revision into a folder of its own
 include flow/handoff.mk
 
-handoff: quad-handoff top-handoff b1 c0 n0
+handoff: quad-handoff top-handoff b1 c0 n0 n1
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C0 HANDOFF_BUILD=$(C0_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N0 HANDOFF_BUILD=$(N0_BUILD)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N1 HANDOFF_BUILD=$(N1_BUILD)

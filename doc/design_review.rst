@@ -8,9 +8,10 @@ requirements, and 12 to 16 from the second. Findings C1 to C5 came from the
 reading of the plan's section Revision C0 before C0 was built, and N1 to N5
 from the reading of its section Derivative N0 before N0 was laid out. That
 reading began from an outline of 480.0 x 160.0 um, and N4 moved it to 640.0 x
-128.0 um; the fixes of N1 to N3 hold for both. A later change
-to the architecture is read the same way, and its findings are added to this
-table.
+128.0 um; the fixes of N1 to N3 hold for both. Findings E1 to E5 came from
+the reading of the plan's section Revision N1 before the ECO was made, and
+stand in a table of their own below. A later change to the architecture is
+read the same way.
 
 Bench runs are named by their test (``test=latency``), flow runs by their
 record in runs/ and their time of 2026-12-20, and the project's own checks by
@@ -357,3 +358,82 @@ is missing.
        band before the quad width was fixed (plan, section Derivative N0).
      - The strip congestion check on N0's global route (``make
        own-checks-n0``) and the floorplan records of runs/n0-floorplan.rst.
+
+Review of the N1 plan
+---------------------
+
+N1 adds the ``SKIP_CFG`` register to N0 by ECO stages on N0's routed
+databases. The records of these rows are runs/n1-eco.rst for the ECO
+stages, runs/n1-bench.rst for the bench runs and runs/own-checks.rst for the
+project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A new flop on a gated ``core_clk`` leaf stops with its FIFO's clock
+       gate, so a copy of the threshold keeps the old value while its link
+       is parked, or never takes the reset value.
+     - serious
+     - Every new flop takes an ungated ``core_clk`` leaf. The ECO stage
+       traces each new flop's clock back to ``core_clk`` and stops on a
+       clock gate in the path.
+     - The ECO stage's stop on a bad input with a gated copy
+       (runs/n1-eco.rst), the sign-off's equivalence checks of
+       ``rxa_quad_n1`` and ``margay_rxa_n1`` with clocks compared, and
+       bench run ``test=skip_parked``, which writes the register while a
+       link is parked (runs/n1-bench.rst).
+   * - E2
+     - The latency bound cannot set the threshold's range, because its
+       definition leaves out the elastic fill above the low-water mark, and
+       short runs never bring a lane's fill up to the threshold.
+     - serious
+     - The range of 22 to 51 words is derived from the lane FIFO in the
+       interface specification (section Revision N1, Range of the
+       threshold).
+     - Bench runs ``test=skip_low`` and ``test=skip_high``, which start the
+       early lanes near the threshold at each end of the range, at +300 and
+       -300 ppm, and check the overshoot against the model
+       (runs/n1-bench.rst).
+   * - E3
+     - N0's final database has a filler in every free site, so an ECO on it
+       has no room for new cells, and a ``[frozen]`` table that starts from
+       it counts every removed filler.
+     - serious
+     - The ECO base and the ``[frozen]`` start of both N1 configurations
+       are N0's routed database before fillers
+       (``build/n0/LEVEL/eco.def``). Fillers are inserted again after the
+       ECO, and DRC and LVS run on the result.
+     - runs/n1-eco.rst (fillers inserted again at each level) and the DRC
+       and LVS checks of the ``rxa_quad_n1`` and ``margay_rxa_n1``
+       sign-off runs.
+   * - E4
+     - A quad ``[frozen]`` table that keeps ports fails on the six new
+       ``t2q_skip_threshold`` pins, and without one nothing holds N0's pins,
+       on which the top's routing to the quads rests.
+     - serious
+     - The quad's ``[frozen]`` table keeps ports, pins, pin order and
+       outline, with the six new pins as its one exception. The pin check
+       holds every N0 pin of N1's quad to its N0 net, layer, shape and
+       place.
+     - The ``frozen`` check of ``rxa_quad_n1``, and ``make own-pins-held``
+       in CI (step ``floorplan-n1``, on the quad after its ECO) and in
+       ``make own-checks-n1``. Run on a copy of the quad's DEF with one N0
+       pin moved by one track it fails, as its bad input
+       (runs/own-checks.rst).
+   * - E5
+     - N1's ports differ from N0's from the first packet that addresses
+       ``8'h0A``, not from the first write of ``SKIP_CFG``, because a read
+       of it is answered in N1 and counted as malformed in N0.
+     - minor
+     - The interface specification words the equality with N0 up to the
+       first use of ``8'h0A`` (section Revision N1, Equality with N0).
+     - ``make n1-lockstep``, whose stimulus stays off ``8'h0A``, and bench
+       run ``test=skip_resets``, which reads 24 in the first cycle after
+       ``rst_n`` (runs/n1-bench.rst).

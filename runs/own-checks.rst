@@ -317,3 +317,84 @@ runs with zero delays, so it checks the chains' connections and clocking, not
 their hold timing, which sign-off covers in the shift mode. The strip check
 judges whether the wires fit the tracks, not how much margin detailed
 routing has, which the router's marker count shows.
+
+Own checks of N1
+----------------
+
+``make own-checks-n1`` runs every check of ``own-checks-n0``, with N0's
+settings and spare rule, on N1's final databases and patched RTL into
+``$(BUILD)/own-checks-n1``, with rows in ``signoff/pending`` that start with
+``n1_``. N1's top has no global route stage of its own, so the strip check
+routes N1's final top database again, which holds N0's placement and the
+ECO's cells. The check adds one item for the quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - pending row
+     - what it reads
+     - passes when
+   * - ``own-pins-held``
+     - ``pins_held``
+     - N1's final quad DEF and N0's (``build/n0/rxa_quad/final.def``)
+     - the units and die are N0's, every N0 pin keeps its net, direction,
+       layer, shape and place, the only new pins are the six
+       ``t2q_skip_threshold`` bits, and none of them lies on an N0 pin
+
+CI runs the pin check as step ``floorplan-n1``, on the quad that the N1 ECO
+made from N0's routed quad in the same CI run.
+
+On the N1 quad of ``make n1-quad`` at 17:54 the pin check passed: all 617 N0
+pins held, and the six new pins stand on the north edge between
+``t2q_read`` and ``q2t_data[128]`` (85.788 to 87.756 um), clear of N0's.
+The quad's parts of the other checks ran by hand on the same quad (18:00 to
+18:04, ``make own-b1-reserve own-scan-shift-quad own-spare-cells-quad
+own-flat-timing-quad BUILD=build/n1 STEPPING=n0 SPARE_ARGS=--any-flop-taken``
+with ``OWN_OUT`` in a scratch folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, quad
+     - passed: 16 chains with 3,051 scan flops, every chain traced and
+       shifted
+   * - spare cells, quad, any one flop taken
+     - passed: 2.64% of the cells, every point within 17.3 um of a group,
+       whichever spare flop is taken
+   * - flat timing, quad
+     - passed: setup +81.9 ps and hold +37.5 ps at SS, hold +12.3 ps at FF
+   * - four-state (``FOUR_STATE_RTL=build/n1/source/rtl``, 18:05)
+     - passed: no control output unknown after reset
+   * - B1 reserve
+     - failed: lane 2 keeps 118.8 ps at SS against the 120 ps reserve, on
+       the path from its synchronized write pointer
+       (``sync_stage2[6]``) to ``fill_high``. Lanes 0, 1 and 3 keep
+       167.0, 147.5 and 143.1 ps
+
+The B1 reserve is not met on this quad, and it has no row in
+``signoff/pending``, so ``own-checks-n1`` fails until the fill-high path of
+lane 2 is repaired or the miss is listed. The top's checks (scan shift and
+spare cells of the top, flat timing, SLVT share, strip congestion and the
+top's floorplan check) had not run on N1 when this was written, because N1's
+top was still being built.
+
+Run on bad inputs, in ``/var/cache/cfg/pins/``, the pin check failed as it
+should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - a copy of that N1 quad DEF with ``q2t_data[0]`` moved one M5 track
+       (48 nm) east
+     - ``held`` failed: 616 of 617 pins held, ``q2t_data[0]`` placed at
+       (2.316, 43.698), now (2.364, 43.698)
+   * - N0's quad DEF with six ``t2q_skip_threshold`` pins added, one of them
+       renamed and one placed on ``q2t_data[0]``, whose own pin was moved
+       one track
+     - ``held``, ``new`` (one unexpected pin, one expected pin absent) and
+       ``new_clear`` (``t2q_skip_threshold[0]`` on ``q2t_data[0]``) failed
