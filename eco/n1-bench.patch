@@ -143,7 +143,25 @@
      endfunction
 --- a/tb/rxa_tb_env.sv
 +++ b/tb/rxa_tb_env.sv
-@@ -2641,6 +2641,408 @@
+@@ -81,6 +81,9 @@
+     // status state
+     logic [3:0] steady;
+     logic [3:0] drops_allowed;
++
++    // link lane that bring_up puts alone ahead of the others, -1 for none
++    int lead_lane = -1;
+     longint flush_log [4][$];
+     longint drop_log [4][$];
+     int flush_count [4];
+@@ -708,6 +711,7 @@
+         for (int j = 0; j < sources[k].width; j++) begin
+           skew = (max_skew > 0) ? $urandom_range(max_skew) : 0;
+           if (j == 0 && max_skew > 0) skew = max_skew;
++          if (lead_lane >= 0 && max_skew > 0) skew = (j == lead_lane) ? 0 : max_skew;
+           sources[k].skew(j, skew);
+         end
+         sources[k].train();
+@@ -2641,6 +2645,431 @@
        respin_flag_resets();
      endtask
  
@@ -159,8 +177,9 @@
 +    // the others, so the early lanes park near the threshold and a short steer puts them at
 +    // it. The model follows lane 0, whose fill the latency gives, under the threshold less
 +    // the lead.
-+    task skip_end(int threshold, int ppm);
++    task skip_end(int threshold, int ppm, int link = 1, int quad_lane = -1);
 +      int k;
++      logic [3:0] reverse;
 +      int lead;
 +      int flushes;
 +      int found;
@@ -171,7 +190,7 @@
 +      int expected;
 +      int backlog;
 +      int worst [3];
-+      k = 1;
++      k = link;
 +      worst = '{0, 0, 0};
 +
 +      // bring the link up at the threshold under test
@@ -184,7 +203,17 @@
 +      cfg_write(REG_SKIP_CFG, 32'(threshold));
 +      wait_cycles(20);
 +      flushes = flush_count[k];
-+      bring_up(4, 4'($urandom), 4'b1 << k, 16);
++      reverse = 4'($urandom);
++
++      // Put the quad lane under test alone 16 words ahead. It must not be link lane 0, which
++      // the model follows, so the link is reversed where that lane would be link lane 0.
++      if (quad_lane >= 0) begin
++        if (physical_lane(k, 4, 0, reverse[k]) % 4 == quad_lane) reverse[k] = ~reverse[k];
++        for (int j = 1; j < 4; j++) if (physical_lane(k, 4, j, reverse[k]) % 4 == quad_lane) lead_lane = j;
++        phase($sformatf("quad %0d lane %0d alone ahead as link lane %0d", k, quad_lane, lead_lane));
++      end
++      bring_up(4, reverse, 4'b1 << k, 16);
++      lead_lane = -1;
 +      lead = early_lead(k);
 +      if (flush_count[k] != flushes)
 +        fail($sformatf("link %0d was flushed while its lanes parked %0d words apart at a threshold of %0d", k, lead, threshold));
@@ -276,6 +305,18 @@
 +    task run_skip_high();
 +      skip_end(SKIP_MAX, 300);
 +      skip_end(SKIP_MAX, -300);
++    endtask
++
++    // Every lane of every quad alone ahead of its link, at -300 ppm, one word above 22 and
++    // then 41. Each bit of the two values is the complement of the other's, so a bit of any
++    // lane's copy or compare that reads 1 for 0 delays that lane's first removal.
++    task run_skip_lanes();
++      for (int q = 0; q < 4; q++) begin
++        for (int i = 0; i < 4; i++) begin
++          skip_end(SKIP_MIN, -300, q, i);
++          skip_end(41, -300, q, i);
++        end
++      end
 +    endtask
 +
 +    // SKIP_CFG writes inside and outside 22 to 51
@@ -552,7 +593,16 @@
      function new(virtual rxa_tb_if vif, virtual rxa_tb_watch_if pins, string test_name);
        this.vif = vif;
        this.pins = pins;
-@@ -2710,6 +3112,12 @@
+@@ -2662,7 +3091,7 @@
+       cfg_first_word = 1'b1;
+       for (int k = 0; k < 4; k++) events_error_expect[k] = ERROR_CLEAR;
+       for (int q = 0; q < 4; q++) applied_rx_cfg[q] = RX_CFG_RESET;
+-      watchdog_cycles = (test_name == "ppm") ? 90000 : 40000;
++      watchdog_cycles = (test_name == "ppm" || test_name == "skip_lanes") ? 90000 : 40000;
+     endfunction
+ 
+     // per-cycle checks at the rising core_clk edge
+@@ -2710,6 +3139,13 @@
          "flush": run_flush();
          "idle": run_idle();
          "respin": run_respin();
@@ -562,12 +612,13 @@
 +        "skip_stream": run_skip_stream();
 +        "skip_parked": run_skip_parked();
 +        "skip_resets": run_skip_resets();
++        "skip_lanes": run_skip_lanes();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -20,6 +20,12 @@
+@@ -20,6 +20,13 @@
    "+test=flush"
    "+test=idle"
    "+test=respin"
@@ -577,6 +628,7 @@
 +  "+test=skip_stream"
 +  "+test=skip_parked"
 +  "+test=skip_resets"
++  "+test=skip_lanes"
  )
  if [ $# -gt 0 ]; then
    runs=("$@")
