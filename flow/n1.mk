@@ -13,12 +13,13 @@ N1_ECO_LIBS   := $(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS)) $(NLDM)/faker
 
 .PHONY: n1 n1-quad n1-top n1-quad-layout n1-top-layout n1-pictures
 
-# Synthesis of the N1 RTL runs first, in a make of its own with N1's sources
-n1-quad: n1-source
+# N0's routed levels and the synthesis of the N1 RTL come first, the
+# synthesis in a make of its own with N1's sources
+n1-quad: n1-source n0-quad
 	$(N1_MAKE) quad-synth
 	$(MAKE) --no-print-directory n1-quad-layout
 
-n1-top: n1-quad
+n1-top: n1-quad n0-top
 	$(N1_MAKE) top-synth
 	$(MAKE) --no-print-directory n1-top-layout
 
