@@ -1978,7 +1978,7 @@ n1`` builds N1 from it into ``build/n1``.
    * - quad ports
      - N0's
      - N0's and ``t2q_skip_threshold[5:0]``, six new pins on the north edge
-       between N0's pins
+       east of its last pin, so that no N0 pin changes its neighbour
    * - top ports, pins, pin order, outline
      - A0's ports and order in the 640.0 x 128.0 um outline
      - N0's

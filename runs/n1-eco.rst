@@ -4,9 +4,11 @@ N1 functional ECO
 N1 adds the SKIP_CFG register to N0 by a scripted ECO stage on each level's
 routed N0 database before fillers (``build/n0/<level>/eco.odb``, and
 ``eco.def`` for the top). The figures below come from ``make n1 THREADS=8``
-at 19:17 on 2026-12-22 and the checks that followed it, on the working tree
-of commit 2d3c54a with the RTL patch, the stages and their settings not yet
-committed.
+run at 20:00 on 2026-12-22 on the sources and settings of commit 308c7f0,
+whose final netlists and DEF equal, byte for byte, those that the release
+1.3 run built from a clean clone of commit b42d893 (runs/release-1.3.rst).
+The checks in the last table ran on the 19:41 build of the same stages with
+the quad's new pins between N0's command pins (below).
 
 Method
 ------
@@ -48,17 +50,17 @@ Results
      - 16 (10 registers)
      - 103 (71 registers, 24 quad pins)
    * - cells added (share of N0's placed cells)
-     - 94 (0.47% of 20,033)
-     - 474 (0.62% of 76,762)
+     - 90 (0.45% of 20,033)
+     - 481 (0.63% of 76,762)
    * - of them registers, cone gates, repair cells
-     - 6, 32, 56
-     - 8, 173, 293
+     - 6, 32, 52
+     - 8, 173, 300
    * - N0 cells removed, resized, moved
      - 10, 0, 0
      - 185, 0, 0
    * - nets rerouted
      - 84
-     - 511
+     - 512
    * - routing violations, before and after fillers
      - 0, 0
      - 0, 0
@@ -81,17 +83,19 @@ New paths, setup at SS on the extracted final wires:
    * - path
      - worst slack (ps)
    * - quad: ``t2q_skip_threshold`` to ``u_read.skip_threshold_q``
-     - 184.7
+     - 216.6
    * - quad: ``u_read.skip_threshold_q`` to each lane's ``fill_high``
-     - 546.8
+     - 579.6
    * - top: ``u_cfg.u_regs.skip_threshold`` to the quads' pins (quad 3)
-     - 157.7
+     - 158.0
    * - top: parser registers to ``cmd_*``
-     - 161.4
+     - 192.8
    * - top: ``cmd_*`` to ``u_cfg.u_regs``
-     - 215.2
+     - 216.9
 
-Level slack in a fresh session on the final database, against the N0 start:
+Level slack in a fresh session on the final database of the 19:41 build,
+against the N0 start (the sign-off's figures of the release build are in
+runs/release-1.3.rst):
 
 .. list-table::
    :header-rows: 1
@@ -129,15 +133,15 @@ the quad is unchanged):
      - 13.7
    * - quad, N1
      - 569
-     - 135.8 to 149.7
-     - 13.8
+     - 136.1 to 149.8
+     - 13.7
    * - top, N0
      - 10,448
      - 560.0 to 640.0
      - 79.9
    * - top, N1
      - 10,456
-     - 561.3 to 641.3
+     - 561.8 to 641.7
      - 79.9
 
 The quad's new flops sit on ``clknet_leaf_8_core_clk`` with
@@ -162,8 +166,8 @@ Checks
    * - ``make own-scan-shift BUILD=build/n1 STEPPING=n0``
      - PASS, 16 quad chains and 108 top chains, longest 250
 
-The new flops went into quad chains 13 and 14 (141 and 139 flops) and top
-chains 2 and 7 (241 and 245 flops).
+In the 20:00 build the new flops went into quad chains 13 and 14 (141 and
+139 flops) and top chains 2 and 7 (241 and 245 flops).
 
 The clock stop was seen once on a bad input. With
 ``N1_CLOCK_NET=g_lane_0_u_fifo_u_rclk_gate_u_icg_clock1501`` the quad stage
@@ -178,6 +182,27 @@ lacked the parser's read registers::
     eco cones: FAIL u_cfg.u_parser.busy/D changed and is not listed
     eco cones: FAIL u_cfg.u_parser.cmd_read/D changed and is not listed
     eco cones: FAIL u_cfg.u_parser.in_ready/D changed and is not listed
+
+Pins of the quad
+----------------
+
+The 19:41 build placed the six ``t2q_skip_threshold`` pins one in each gap
+between N0's command pins (``t2q_read`` to ``t2q_soft_reset``), above the
+read logic. Every N0 pin kept its place, and the project's pin check passed,
+but the sign-off's ``frozen`` check of the quad failed its ``pin_order``
+item on five N0 pins::
+
+    fail pin_order: 5 changes: q2t_data[128] (was top edge after t2q_soft_reset,
+    is top edge after t2q_skip_threshold[5]), t2q_release (was top edge after
+    t2q_read, is top edge after t2q_skip_threshold[0]), ...
+
+The check compares each pin with the one west of it on its edge, and the
+``except`` entry of the new pins does not cover an N0 pin whose western
+neighbour is a new pin. Any place between two N0 pins therefore fails it.
+The pins now stand east of the last north pin, ``q2t_data[255]``, at 147.852
+to 148.812 um, four M5 tracks apart, in the 2.3 um that the north edge
+leaves free at its east end. The frozen check then passed with its one
+``except`` entry (20:03), and the copy's input path kept 216.6 ps of slack.
 
 What failed along the way
 -------------------------
