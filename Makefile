@@ -482,6 +482,7 @@ OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-ch
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
 N0_HASHES        := runs/release-1.2.sha256
+N1_HASHES        := runs/release-1.3.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -574,13 +575,14 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 signoff/$(TOP).bumps.toml signoff/
 # C0's with those of release 1.1, and N0's with those of release 1.2. The build
 # of each release's commit from a clean clone wrote its list with make
 # release-hashes, release-hashes-c0 or release-hashes-n0.
-.PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-hashes release-hashes-c0 \
-        release-hashes-n0 signoff-runs
+.PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-hashes \
+        release-hashes-c0 release-hashes-n0 release-hashes-n1 signoff-runs
 RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
 C0_FILES       = $(foreach level,$(C0_BUILD)/$(QUAD) $(C0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N0_FILES       = $(foreach level,$(N0_BUILD)/$(QUAD) $(N0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
+N1_FILES       = $(foreach level,$(N1_BUILD)/$(QUAD) $(N1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
-release-check: release-check-a0 release-check-c0 release-check-n0
+release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1
 
 release-check-a0:
 	sha256sum --check $(RELEASE_HASHES)
@@ -599,6 +601,12 @@ release-hashes-c0: c0
 
 release-hashes-n0: n0
 	sha256sum $(N0_FILES) > $(N0_HASHES)
+
+release-check-n1:
+	sha256sum --check $(N1_HASHES)
+
+release-hashes-n1: n1
+	sha256sum $(N1_FILES) > $(N1_HASHES)
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 
