@@ -650,7 +650,10 @@ if {[worst_slack -max] < 0} {
     repair_setup -setup_margin 0.0
     log_step "n1: [expr {[llength [$block getInsts]] - $before}] cells after the setup repair"
 }
-repair_timing -hold -hold_margin $routed_hold_margin
+if {![info exists n1_hold_margin]} {
+    set n1_hold_margin $routed_hold_margin
+}
+repair_timing -hold -hold_margin $n1_hold_margin
 log_step "n1: [expr {[llength [$block getInsts]] - $before}] cells after the hold repair"
 detailed_placement
 free_start_cells

@@ -25,6 +25,11 @@ set n1_pins {
 }
 set n1_pin_gap 0.1
 
+# Repair hold with 40 ps to spare. The stage times the new wires from the
+# global route, and with 5 ps the sign-off found the path from a new pin to
+# its copy register 0.3 ps short at FF after detailed routing.
+set n1_hold_margin 40.0
+
 # The start is the level's own routed database
 set n1_start_from_def 0
 set n1_start_counts {special 2 rules 1}
