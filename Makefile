@@ -824,6 +824,7 @@ include eco/n1.mk
 include flow/n1.mk
 include flow/n1-checks.mk
 include tests/lockstep/lockstep.mk
+include tests/mutants/proofs.mk
 include tests/n1/n1.mk
 
 # Hand-off views of A0, B1, C0, N0 and N1, each revision into a folder of its own

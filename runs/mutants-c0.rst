@@ -250,3 +250,214 @@ bench, which ran them all without a difference, compares only functional
 mode, so scan mode was not checked. Each new run was tried with 6 to 8 bench
 seeds. ``make c0-lockstep`` itself runs each with the seed of its test name.
 The CI step ``lockstep-c0`` was not run as a whole (``make ci``).
+
+Proofs of the equivalent mutants
+--------------------------------
+
+Mutants 1, 96 and 98 are now proved equal to C0 at the ports of the unit that
+holds them, in functional mode from reset. Each proof places the mutated unit
+beside the real one, feeds both from the same nets and asserts that every
+output of the two agrees. Where the outputs agree in every reachable state,
+the rest of the design sees the same values from both, so the mutated
+partition equals C0 at its ports. The model checker proves each assertion by
+induction, together with lemmas that are asserted and proved in the same run.
+This replaces the statement under Not run that the three equivalences were
+not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - after
+   * - 1, one-line patch and exact variant
+     - equivalent by reading, 21 of 21 runs pass
+     - proved on ``rxa_quad_read``
+   * - 96
+     - equivalent by reading, 21 of 21 runs pass
+     - proved on ``rxa_quad_read``
+   * - 98
+     - equivalent by reading, 21 of 21 runs pass
+     - proved on ``rxa_flit_path``
+
+The proofs ran from 20:40 to 20:47 on 2026-12-22 on the working tree, with C0's
+sources from ``make c0-source``. The depth is the number of steps over which
+the induction runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - unit
+     - proved
+     - assumed
+     - depth
+     - time
+   * - ``front-tags``
+     - ``rxa_lane_rx``, with the hunter cut out
+     - tag rule: after the receive reset, no word is written with both the
+       ordered-set and the boundary tag
+     - nothing
+     - 2
+     - 0 s
+   * - ``read-rule``
+     - ``rxa_quad_read``
+     - read rule: a lane reads only a word that it holds, and two words when
+       the read drops one
+     - nothing
+     - 2
+     - 0 s
+   * - ``lane``
+     - one lane (``rxa_quad_reset``, ``rxa_lane_fifo`` and
+       ``rxa_fifo_read``) on two free clocks
+     - head rule: while the core side runs, a visible head never carries
+       both tags, and it stays visible with its tags until the read pointer
+       moves. 25 lemmas tie the pointers, their synchronized copies and the
+       reset control together.
+     - tag rule, read rule, and ``rst_n`` low from power-on through a core
+       clock edge
+     - 1
+     - 399 s
+   * - ``mutant-01``, ``mutant-01-exact``, ``mutant-96``
+     - ``rxa_quad_read``
+     - every output equal from the first reset edge, ``q2t_data`` from the
+       second
+     - head rule on each lane, and ``fifo_rst_n`` low in the first cycle
+     - 3
+     - 2 to 3 s
+   * - ``mutant-98``
+     - ``rxa_flit_path``, with the stages, crossbar, slot pool, buffer and
+       reassembly cut out
+     - every output of the queue and its reader equal from the first core
+       edge
+     - ``rst_n`` low in the first cycle, ``scan_en`` low, and the mutated
+       queue and reader powering up in the state of the real ones
+     - 2
+     - 9 s
+
+The read-side proofs rest on the head rule, which the lane proof gives. The
+lane proof takes the tag rule and the read rule, and both of these are proved
+without any assumption, so no proof assumes what it helps to prove.
+
+For mutant 96 the head rule is enough, because a vote for both tags would
+need two lanes whose heads carry both. For mutant 1 a lemma states that after
+a flush, until the next read, every lane either discards or holds a boundary
+at its head. The first read after a flush therefore takes four boundary
+words and loads ``missed`` with 0 in both copies. For mutant 98 a lemma
+states that the registered ``pop`` is high only in the cycle of a second beat
+(``flit_valid`` high, ``flit_beat`` low), which hides ``several`` from the
+reader.
+
+The runs end with::
+
+    proofs: lane: proved in 399 s
+    mutant-proofs: PASS, 7 of 7 proved
+
+Each proof was also run on a bad input, from 20:49 to 20:51. A bad input
+takes a search for a counterexample of up to 24 steps, and it must find one.
+The planted patches in ``tests/mutants/prove/`` are headed as deliberate test
+bugs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failing assertion
+     - step
+   * - ``front-tags-planted``
+     - ``planted-front.patch``, a word after an ordered set is tagged as a
+       boundary even where it is an ordered set
+     - tag rule
+     - 6
+   * - ``read-rule-planted``
+     - ``planted-read-rule.patch``, the quad reads on the command alone
+     - read rule, two words for a read that drops one
+     - 0
+   * - ``lane-planted``
+     - ``planted-lane.patch``, the FIFO stores the boundary tag of an
+       ordered-set word as set
+     - lemma on the tags written since the receive reset
+     - 8
+   * - ``read-planted``
+     - ``planted-read.patch`` in place of a mutant, a lane reports its first
+       boundary miss instead of its second in a row
+     - ``q2t_error`` equal
+     - 4
+   * - ``mutant-01-unassumed``, ``mutant-01-exact-unassumed``
+     - mutant 1 without the head rule
+     - lemma on ``missed``
+     - 5
+   * - ``mutant-96-unassumed``
+     - mutant 96 without the head rule
+     - ``q2t_boundary`` equal
+     - 3
+   * - ``mutant-98-caught``
+     - mutant 11's patch in place of mutant 98's
+     - register pairs of the queue and reader
+     - 5
+
+::
+
+    mutant-proofs-planted: PASS, 8 of 8 bad inputs ended with a counterexample
+
+With mutant 30's patch in the lane FIFO, the lane proof did not close. Its
+induction failed at the head rule after 61 s. A counterexample from reset
+would need the FIFO to wrap, and it was not searched for.
+
+Limits of the proofs
+~~~~~~~~~~~~~~~~~~~~
+
+- Scan mode is not covered, because ``scan_mode`` and ``scan_en`` are held
+  at 0.
+- The synchronizers are modelled without metastability, so each stage takes
+  the value from before the edge. The two clocks run at any ratio and phase,
+  and edges in the same step are included.
+- ``rst_n`` is held low from power-on through at least one ``core_clk`` edge
+  and released once, on an edge of either clock. A later reset that spans a
+  core edge leads to the same states, because power-on may leave any state.
+  A reset pulse that spans no core edge is not covered. The interface
+  specification (section Resets) states no minimum length for it.
+- The lane unit (``tests/mutants/prove/lane.sv``) copies ``rxa_quad``'s
+  wiring of one lane. This copy was checked by reading. It uses the clock
+  gate model of ``tb/models``.
+- The register files are cut out. Their read data is free and reaches both
+  copies alike. A cut-out block gives any value in every step, which includes
+  every value that the real block can give.
+- The queue's and the reader's own RTL assertions are taken out of the
+  ``mutant-98`` run, because they hold only with the stages in place.
+- Before the first reset edge the copies hold unrelated power-up values, so
+  the comparisons start at that edge.
+
+Earlier attempts
+~~~~~~~~~~~~~~~~
+
+The equivalence checker was tried first, in its mode that compares both
+designs from reset. On the whole quad with mutant 96 (17:10 to 17:17) and on
+``rxa_flit_path`` with mutant 98 (17:19 to 17:23) it gave no answer within its
+300 s budget, with exit 2, and mutant 1 was not tried. These jobs were written
+by hand in the build folder and are not kept. The model checker's
+reachability engine, which needs no lemmas, did not finish within 15 minutes
+on the whole quad with mutant 96, within 15 minutes on one lane, or within
+10 minutes on ``rxa_quad_read`` with mutant 96. The proofs therefore use
+induction with written lemmas.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/proofs.mk`` holds two targets::
+
+    make mutant-proofs
+    make mutant-proofs-planted
+
+``mutant-proofs`` passes only when all seven proofs close. A counterexample,
+a timeout (``PROOF_TIMEOUT``, 900 s by default) or a run that cannot start
+fails it. ``mutant-proofs-planted`` passes only when each of the eight bad
+inputs ends with a counterexample. To run one proof, use
+``tests/mutants/prove/run_proof.sh NAME``, which exits with 0 when the proof
+closes, 1 on a counterexample and 2 when it is undecided or cannot run. Each
+run writes its job and log to ``build/mutant-proofs/NAME``, or to
+``MUTANT_PROOF_DIR``. The runs above were made with that folder outside the
+repository and with ``tests/mutants/proofs.mk`` read as a second makefile
+(``make -f Makefile -f tests/mutants/proofs.mk``). The sign-off's mutant check
+was not run again.
