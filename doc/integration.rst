@@ -470,7 +470,9 @@ What differs is the footprint and where the pins stand:
      - 150.0 x 43.74 um at a 159.984 um pitch
    * - bump array alignment with the largest drop
      - shifted 20 um in x
-     - shifted 20 um in y
+     - shifted 20 um in x and y with the quads' current (1.27% on VDD);
+       N0 was signed off at 20 um in y, which runs without the quads'
+       current had read as the worst
 
 Take N0's abstract (``margay_rxa.lef``) for the pin positions, and its GDS,
 netlists, SPEF, Liberty and SDC from ``build/handoff/N0``. The north and west

@@ -796,6 +796,40 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,718
      - ``release-1.2.rst``
+   * - 20:00
+     - quad
+     - N1 ECO on N0's routed quad, new pins east of the north edge's last pin
+       (first release 1.3 run, b42d893)
+     - 150.0 x 43.74
+     - +79.8
+     - 0
+     - -0.3
+     -
+     - 0
+     -
+     - ``n1-eco.rst``
+   * - 20:54
+     - quad
+     - N1 ECO, hold repaired with 40 ps of margin (release 1.3, d6a76b5)
+     - 150.0 x 43.74
+     - +79.8
+     - 0
+     - +12.3
+     -
+     - 0
+     - 3,421
+     - ``n1-eco.rst``, ``release-1.3.rst``
+   * - 20:56
+     - top
+     - N1 ECO on N0's routed top, on the N1 quad's views (release 1.3, d6a76b5)
+     - 640.0 x 128.0
+     - +24.8
+     - 0
+     - +12.8
+     -
+     - 0
+     - 39,751
+     - ``n1-eco.rst``, ``release-1.3.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -825,6 +859,14 @@ first release 1.2 run built again byte for byte), ea1a723 and da7ea79. The
 rows of 10:36 and 10:40 are the flow's final reports of the second release
 1.2 run, of commit 0ed7c78 on a clean clone; the power trials between them
 and da7ea79 are in ``n0-floorplan.rst`` (Power after release 1.2).
+
+The rows from 20:00 on 2026-12-22 are N1's ECO stages on N0's routed
+databases before fillers. Their WNS and hold are the stage's own report on
+the extracted final wires; the hold of 20:00 is the sign-off's, which the
+stage had read as +0.4 ps. ``rxa_quad_n1-route.png`` and
+``margay_rxa_n1-routed.png`` are drawn by ``make n1-pictures`` from the final
+DEF of the 20:54 build, which equals the release 1.3 run's byte for byte.
+The area of the 20:00 build was not kept.
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)

@@ -4,11 +4,11 @@ N1 functional ECO
 N1 adds the SKIP_CFG register to N0 by a scripted ECO stage on each level's
 routed N0 database before fillers (``build/n0/<level>/eco.odb``, and
 ``eco.def`` for the top). The figures below come from ``make n1 THREADS=8``
-run at 20:00 on 2026-12-22 on the sources and settings of commit 308c7f0,
+run at 20:54 on 2026-12-22 on the sources and settings of commit d6a76b5,
 whose final netlists and DEF equal, byte for byte, those that the release
-1.3 run built from a clean clone of commit b42d893 (runs/release-1.3.rst).
+1.3 run built from a clean clone of that commit (runs/release-1.3.rst).
 The checks in the last table ran on the 19:41 build of the same stages with
-the quad's new pins between N0's command pins (below).
+the quad's new pins between N0's command pins and less hold margin (below).
 
 Method
 ------
@@ -50,10 +50,10 @@ Results
      - 16 (10 registers)
      - 103 (71 registers, 24 quad pins)
    * - cells added (share of N0's placed cells)
-     - 90 (0.45% of 20,033)
+     - 102 (0.51% of 20,033)
      - 481 (0.63% of 76,762)
    * - of them registers, cone gates, repair cells
-     - 6, 32, 52
+     - 6, 32, 64
      - 8, 173, 300
    * - N0 cells removed, resized, moved
      - 10, 0, 0
@@ -83,18 +83,18 @@ New paths, setup at SS on the extracted final wires:
    * - path
      - worst slack (ps)
    * - quad: ``t2q_skip_threshold`` to ``u_read.skip_threshold_q``
-     - 216.6
+     - 157.1
    * - quad: ``u_read.skip_threshold_q`` to each lane's ``fill_high``
-     - 579.6
+     - 579.8
    * - top: ``u_cfg.u_regs.skip_threshold`` to the quads' pins (quad 3)
-     - 158.0
+     - 124.2
    * - top: parser registers to ``cmd_*``
-     - 192.8
+     - 189.9
    * - top: ``cmd_*`` to ``u_cfg.u_regs``
-     - 216.9
+     - 217.1
 
-Level slack in a fresh session on the final database of the 19:41 build,
-against the N0 start (the sign-off's figures of the release build are in
+Level slack that the stage reports on the extracted final wires, against
+the N0 start (the sign-off's figures of the release build are in
 runs/release-1.3.rst):
 
 .. list-table::
@@ -105,17 +105,17 @@ runs/release-1.3.rst):
      - hold WNS SS, N0 / N1
      - hold WNS FF, N0 / N1
    * - quad
-     - 81.9 / 76.3
-     - 36.6 / 36.2
-     - 12.1 / 11.6
+     - 81.9 / 79.8
+     - 36.6 / 37.4
+     - 12.1 / 12.3
    * - top
-     - 40.3 / 33.2
-     - 38.2 / 35.9
+     - 40.3 / 24.8
+     - 38.2 / 37.9
      - 12.8 / 12.8
 
-The top's worst path, ``cfg_out_ready`` to ``u_cfg.u_parser.out_data[8]``,
-is N0 logic. It lost 7.4 ps because the new ready logic loads the port
-buffer's net, which the repair then buffered.
+In the 19:41 build the top's worst path, ``cfg_out_ready`` to
+``u_cfg.u_parser.out_data[8]``, was N0 logic. It lost 7.4 ps because the
+new ready logic loads the port buffer's net, which the repair then buffered.
 
 Clock trees from ``flow/lib/clock_report.tcl``, core_clk at SS (rx_clk of
 the quad is unchanged):
@@ -141,7 +141,7 @@ the quad is unchanged):
      - 79.9
    * - top, N1
      - 10,456
-     - 561.8 to 641.7
+     - 562.6 to 642.6
      - 79.9
 
 The quad's new flops sit on ``clknet_leaf_8_core_clk`` with
@@ -224,6 +224,14 @@ What failed along the way
 - The stage's first scan trace followed functional buffers and counted top
   chain 3 as 138 flops. It took 6 new flops to 255, which the scan check
   failed. The trace now follows every repeater to the chain's one scan input.
+
+- The first release run's sign-off of the N1 quad found the path from the
+  new pin ``t2q_skip_threshold[2]`` to its copy register 0.27 ps short of
+  hold at FF. The stage repairs hold on global-route estimates, which read
+  that path about 13 ps better than the extracted wires, and with 15 ps of
+  margin the repair stopped at an N0 endpoint that it may not touch. With
+  40 ps of margin on the new nets the quad's slack check passed (hold
+  +12.3 ps at FF) and the stage added 12 more hold cells.
 
 Open
 ----
