@@ -184,7 +184,7 @@ CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad covera
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state \
             design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0 \
-            design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1
+            design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1 gate-sim-n1
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -321,6 +321,11 @@ ci-n1-quad: ci-n0-place ci-design-n1
 ci-floorplan-n1: ci-n1-quad
 	$(call ci_step,floorplan-n1,$(MAKE) --no-print-directory own-pins-held BUILD=$(N1_BUILD) \
 	    PINS_HELD_DEF=$(N0_BUILD)/$(QUAD)/final.def)
+
+# The simulator's gate-level run of N1's synthesized top, and its planted fault
+ci-gate-sim-n1: ci-design-n1
+	$(call ci_step,gate-sim-n1,$(MAKE) --no-print-directory n1-synth && \
+	    $(MAKE) --no-print-directory gate-sim-n1-synth gate-sim-planted)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)

@@ -3,7 +3,7 @@
 # Every own check of N0, with N0's settings and spare rule, on N1's final
 # databases, and the quad's pin check. Their rows in signoff/pending start
 # with n1_.
-OWN_CHECKS_N1 := $(OWN_CHECKS_N0) pins-held
+OWN_CHECKS_N1 := $(OWN_CHECKS_N0) pins-held gate-sim
 N1_NEW_PINS   := $(foreach bit,0 1 2 3 4 5,t2q_skip_threshold[$(bit)])
 PINS_HELD_DEF ?= $(N0_BUILD)/$(QUAD)/final.def
 N1_OWN_OUT    := $(BUILD)/own-checks-n1
@@ -24,3 +24,35 @@ own-checks-n1: n1-source
 own-pins-held:
 	python3 -B scripts/check_pins_held.py --held $(PINS_HELD_DEF) --def $(QUAD_DIR)/final.def \
 	    $(foreach pin,$(N1_NEW_PINS),--new '$(pin)')
+
+# Gate-level simulation of N1's top in the simulator. Sign-off's own gate
+# simulation drops one cell's update in the config run of both top netlists
+# (signoff/pending), so this check runs that run on both netlists from four
+# states, from all ones and from three random starts, with the quads as their
+# RTL and the cells modelled from their Liberty. A copy of the synthesized
+# netlist with that cell's output held at 0, as sign-off's simulation
+# computes it, must fail (gate-sim-planted).
+GATE_SIM_RUNS   ?= +test=config
+GATE_SIM_STARTS ?= x ones 1 2 3
+gate_sim = SIM=$(SIM) NETLIST=$(1) DESIGN=designs/$(TOP)_n1.json RUNS="$(GATE_SIM_RUNS)" STARTS="$(2)" \
+           CELLS=$(OWN_OUT)/scan/cells.v OUT_DIR=$(3) tools/gate_sim.sh
+
+.PHONY: own-gate-sim gate-sim-n1-synth gate-sim-planted
+own-gate-sim: $(OWN_OUT)/scan/cells.v
+	@status=0; for netlist in synth final; do \
+	    $(call gate_sim,$(BUILD)/$(TOP)/$$netlist.v,$(GATE_SIM_STARTS),$(OWN_OUT)/gate-sim/$$netlist) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "gate sim PASS"; else echo "gate sim FAIL"; fi; exit $$status
+
+gate-sim-n1-synth: $(OWN_OUT)/scan/cells.v
+	@$(call gate_sim,$(N1_BUILD)/$(TOP)/synth.v,x 1,$(N1_OWN_OUT)/gate-sim/synth)
+
+gate-sim-planted: $(OWN_OUT)/scan/cells.v
+	@mkdir -p $(N1_OWN_OUT)/gate-sim-planted
+	python3 -B scripts/plant_cut.py --netlist $(N1_BUILD)/$(TOP)/synth.v --out $(N1_OWN_OUT)/gate-sim-planted/synth.v \
+	    --reads 'cfg_in_data[30]' --reads 'cfg_in_data[31]'
+	@if $(call gate_sim,$(N1_OWN_OUT)/gate-sim-planted/synth.v,x,$(N1_OWN_OUT)/gate-sim-planted); then \
+	    echo "gate-sim-planted: FAIL, the planted netlist passed"; exit 1; \
+	else \
+	    echo "gate-sim-planted: PASS, the planted netlist failed"; \
+	fi

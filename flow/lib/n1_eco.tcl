@@ -24,6 +24,10 @@ if {$n1_start_from_def} {
         read_lef $lef
     }
     read_def $start_dir/eco.def
+    # A DEF carries no global-connect rules: give the level its supply rules
+    # again, so that new cells and fillers join VDD and VSS
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 } else {
     read_db $start_dir/eco.odb
 }
