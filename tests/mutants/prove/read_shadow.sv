@@ -8,6 +8,10 @@ module rxa_prove_read_shadow (
     input wire         t2q_release,
     input wire         t2q_read,
     input wire         t2q_skip_en,
+`ifdef RXA_SKIP_THRESHOLD
+    // N1's threshold input, which the shadow reads as the real read side does
+    input wire [5:0]   t2q_skip_threshold,
+`endif
     input wire [27:0]  wgray_sync,
     input wire [255:0] tag_os,
     input wire [255:0] tag_boundary,
@@ -46,6 +50,9 @@ module rxa_prove_read_shadow (
         .t2q_release   (t2q_release),
         .t2q_read      (t2q_read),
         .t2q_skip_en   (t2q_skip_en),
+`ifdef RXA_SKIP_THRESHOLD
+        .t2q_skip_threshold (t2q_skip_threshold),
+`endif
         .wgray_sync    (wgray_sync),
         .tag_os        (tag_os),
         .tag_boundary  (tag_boundary),

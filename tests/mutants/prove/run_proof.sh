@@ -144,6 +144,12 @@ for checker in "${checkers[@]}"; do
     files+=("$here/$prove/$checker")
 done
 
+# N1's read side has the threshold input, which the shadow then takes too
+defines=""
+if grep -q t2q_skip_threshold "$gold/rtl/quad/rxa_quad_read.v"; then
+    defines="-D RXA_SKIP_THRESHOLD"
+fi
+
 # Write the job
 {
     echo "[options]"
@@ -155,7 +161,7 @@ done
     echo "$engine"
     echo
     echo "[script]"
-    echo "read_slang --top $top ${files[*]}"
+    echo "read_slang $defines --top $top ${files[*]}"
     echo "hierarchy -top $top"
     echo "cutpoint -blackbox"
     [ -n "$strip" ] && echo "$strip"
