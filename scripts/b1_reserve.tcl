@@ -14,6 +14,19 @@ set start_groups {
     "skip-enable register"       {u_read.skip_en_q*}
 }
 
+# Every group feeds the read address. N1's quad adds its copy of the SKP
+# drop threshold, which feeds each lane's fill compare alone: a level with the
+# port t2q_skip_threshold must have that copy and its paths to fill_high.
+set required_end [dict create]
+foreach {group patterns} $start_groups {
+    dict set required_end $group raddr
+}
+if {[llength [get_ports -quiet t2q_skip_threshold*]] > 0} {
+    lappend start_groups "threshold copy" {u_read.skip_threshold_q*}
+    dict set required_end "threshold copy" fill_high
+    puts "$check: the level has t2q_skip_threshold, so the threshold copy is a start group"
+}
+
 # Take the clock pins of the registers that match
 proc clock_pins {patterns} {
     set pins {}
@@ -49,9 +62,9 @@ foreach lane {0 1 2 3} {
         dict for {end pins} $ends {
             set paths [find_timing_paths -path_delay max -from $starts -to $pins -group_path_count 1 -sort_by_slack]
             if {[llength $paths] == 0} {
-                # Every group feeds the read address, while the fill flag sees only the pointers.
-                if {$end eq "raddr"} {
-                    stop "lane $lane has no timed path from the $group to its read address"
+                # Each group must reach its required end; the fill flag sees only the pointers and the copy.
+                if {$end eq [dict get $required_end $group]} {
+                    stop "lane $lane has no timed path from the $group to its $end"
                 }
                 puts $report [format "%-4d  %-27s  %-9s  %9s" $lane $group $end "no path"]
                 continue
