@@ -3,12 +3,15 @@ N1 functional ECO
 
 N1 adds the SKIP_CFG register to N0 by a scripted ECO stage on each level's
 routed N0 database before fillers (``build/n0/<level>/eco.odb``, and
-``eco.def`` for the top). The figures below come from ``make n1 THREADS=8``
-run at 20:54 on 2026-12-22 on the sources and settings of commit d6a76b5,
-whose final netlists and DEF equal, byte for byte, those that the release
-1.3 run built from a clean clone of that commit (runs/release-1.3.rst).
-The checks in the last table ran on the 19:41 build of the same stages with
-the quad's new pins between N0's command pins and less hold margin (below).
+``eco.def`` for the top). The figures below are the stages' own reports in
+the release 1.3 run, which built commit 83dc84a from a clean clone
+(runs/release-1.3.rst; the top's final DEF was written at 23:14 on
+2026-12-22). Every figure here equals the one that ``make n1 THREADS=8`` had
+reported at 20:54 on the sources and settings of commit d6a76b5. Between the
+two, the top's stage gained its supply rules after reading N0's DEF, so that
+new cells and fillers join VDD and VSS. The checks in the last table ran on the 19:41 build of
+the same stages with the quad's new pins between N0's command pins and less
+hold margin (below).
 
 Method
 ------

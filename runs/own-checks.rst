@@ -326,7 +326,10 @@ settings and spare rule, on N1's final databases and patched RTL into
 ``$(BUILD)/own-checks-n1``, with rows in ``signoff/pending`` that start with
 ``n1_``. N1's top has no global route stage of its own, so the strip check
 routes N1's final top database again, which holds N0's placement and the
-ECO's cells. The check adds one item for the quad:
+ECO's cells. On a quad with the ``t2q_skip_threshold`` port the respin
+reserve adds the quad's copy of the threshold (``u_read.skip_threshold_q``)
+as a start group that must reach each lane's ``fill_high``, so that the new
+compare is held to the same 120 ps. N1 adds two checks:
 
 .. list-table::
    :header-rows: 1
@@ -341,45 +344,27 @@ ECO's cells. The check adds one item for the quad:
      - the units and die are N0's, every N0 pin keeps its net, direction,
        layer, shape and place, the only new pins are the six
        ``t2q_skip_threshold`` bits, and none of them lies on an N0 pin
+   * - ``own-gate-sim``
+     - ``gate_sim``
+     - N1's synthesized and final top netlists, the cells modelled from their
+       Liberty, the quads as their RTL, and the bench
+     - the bench's ``config`` run ends in BENCH PASS on both netlists from
+       four states, from all ones and from three random starts, in the
+       project's simulator (runs/n1-gatesim.rst)
 
 CI runs the pin check as step ``floorplan-n1``, on the quad that the N1 ECO
-made from N0's routed quad in the same CI run.
+made from N0's routed quad in the same CI run, and the gate-level run of the
+synthesized top with its planted fault as step ``gate-sim-n1``.
 
-On the N1 quad of ``make n1-quad`` at 17:54 the pin check passed: all 617 N0
-pins held, and the six new pins stand on the north edge between
-``t2q_read`` and ``q2t_data[128]`` (85.788 to 87.756 um), clear of N0's.
-The quad's parts of the other checks ran by hand on the same quad (18:00 to
-18:04, ``make own-b1-reserve own-scan-shift-quad own-spare-cells-quad
-own-flat-timing-quad BUILD=build/n1 STEPPING=n0 SPARE_ARGS=--any-flop-taken``
-with ``OWN_OUT`` in a scratch folder):
+The results of the release 1.3 run are in runs/release-1.3.rst.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - scan shift, quad
-     - passed: 16 chains with 3,051 scan flops, every chain traced and
-       shifted
-   * - spare cells, quad, any one flop taken
-     - passed: 2.64% of the cells, every point within 17.3 um of a group,
-       whichever spare flop is taken
-   * - flat timing, quad
-     - passed: setup +81.9 ps and hold +37.5 ps at SS, hold +12.3 ps at FF
-   * - four-state (``FOUR_STATE_RTL=build/n1/source/rtl``, 18:05)
-     - passed: no control output unknown after reset
-   * - B1 reserve
-     - failed: lane 2 keeps 118.8 ps at SS against the 120 ps reserve, on
-       the path from its synchronized write pointer
-       (``sync_stage2[6]``) to ``fill_high``. Lanes 0, 1 and 3 keep
-       167.0, 147.5 and 143.1 ps
-
-The B1 reserve is not met on this quad, and it has no row in
-``signoff/pending``, so ``own-checks-n1`` fails until the fill-high path of
-lane 2 is repaired or the miss is listed. The top's checks (scan shift and
-spare cells of the top, flat timing, SLVT share, strip congestion and the
-top's floorplan check) had not run on N1 when this was written, because N1's
-top was still being built.
+Earlier, on the N1 quad of ``make n1-quad`` at 17:54, whose six new pins stood
+between ``t2q_read`` and ``q2t_data[128]`` (85.788 to 87.756 um), the pin
+check passed (617 N0 pins held) and the respin reserve failed: lane 2 kept
+118.8 ps at SS on the path from its synchronized write pointer
+(``sync_stage2[6]``) to ``fill_high``. The pins then moved east of the north
+edge's last pin (runs/n1-eco.rst), and the reserve of that quad, from 171.9
+ps at lane 3 up, is in the release record.
 
 Run on bad inputs, in ``/var/cache/cfg/pins/``, the pin check failed as it
 should:
@@ -398,3 +383,22 @@ should:
        one track
      - ``held``, ``new`` (one unexpected pin, one expected pin absent) and
        ``new_clear`` (``t2q_skip_threshold[0]`` on ``q2t_data[0]``) failed
+
+The new parts of the N1 checks failed on bad inputs as they should (2026-12-22,
+on the build of commit 976c1cf):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``make gate-sim-planted``: a copy of N1's synthesized top whose NOR4
+       ``_56424_`` (the read-header decode from ``cfg_in_data[31:29]`` and
+       ``cfg_in_last``) has its output held at 0
+     - the ``config`` run failed from four states: ``[985.500 ns] FAIL: a
+       read header was taken while the previous response was still
+       waiting``, as in sign-off's gate simulation of the real netlists
+   * - the respin reserve on a copy of N1's final quad netlist and SPEF with
+       ``skip_threshold_q`` renamed
+     - failed: ``lane 0 has no register for the threshold copy
+       (u_read.skip_threshold_q*)``
