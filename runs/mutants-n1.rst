@@ -73,10 +73,10 @@ run of 19:10.
      - quad, all
      - ``rxa_fifo_read.v:191``, ``u_read.g_lane[1].u_read.missed``
      - the flush loads ``missed`` with 1 instead of 0
-     - Equivalent, as for C0. After a flush no lane reads until all four
-       lanes of the quad have parked on a boundary, so the first read loads
-       ``missed`` with 0 before ``boundary_miss`` can use it. All 21 lockstep
-       runs pass.
+     - Proved equivalent on N1's sources (below). After a flush no lane
+       reads until all four lanes of the quad have parked on a boundary, so
+       the first read loads ``missed`` with 0 before ``boundary_miss`` can use
+       it. All 21 lockstep runs pass.
    * - 30
      - quad, all
      - ``rxa_lane_fifo.v:78``, ``g_lane[2].u_fifo.tag_boundary`` (entry 38)
@@ -87,9 +87,9 @@ run of 19:10.
      - quad, control
      - ``rxa_quad_read.v:171``, ``u_read.q2t_boundary``
      - ``~voted_os`` stuck at 1
-     - Equivalent, as for C0. A word is tagged as an ordered set or as a
-       boundary, never both, so both votes can't pass together. All 21
-       lockstep runs pass.
+     - Proved equivalent on N1's sources (below). A word is tagged as an
+       ordered set or as a boundary, never both, so both votes can't pass
+       together. All 21 lockstep runs pass.
    * - 101
      - quad, control
      - ``rxa_lane_fifo.v:78``, ``g_lane[1].u_fifo.tag_os`` (entry 22)
@@ -124,8 +124,8 @@ run of 19:10.
      - top, control
      - ``rxa_flit_queue.v:86``, ``u_flit_path.u_queue.several``
      - ``count > 6'd2`` stuck at 0
-     - Equivalent, as for C0. ``several`` is read only as
-       ``queue_several && !take_second``, and ``take_second`` is high in
+     - Proved equivalent on N1's sources (below). ``several`` is read only
+       as ``queue_several && !take_second``, and ``take_second`` is high in
        every cycle that pops. All 21 lockstep runs pass.
 
 Mutant 25 raises quad 3 lane 1's threshold by 8 whenever bit 3 of SKIP_CFG is
@@ -162,10 +162,10 @@ removed words, which a bit that reads 0 for 1 need not change. Bit 0 of quad 3
 lane 1 forced to 0 was tried, and the run passed with it. No drawn mutant is
 of this kind.
 
-For ``skip_lanes`` to count in the sign-off's mutant check, you must add
-``+test=skip_lanes`` to the plusargs of the top's ``[[extra_bench]]``. That
-was not done here, and the check was not run again with it. A release run
-will not count it in any case.
+The top's ``[[extra_bench]]`` lists ``skip_lanes`` since commit 0f2cd18.
+With it, the recording run of release 1.3 (runs/release-1.3.rst) left
+mutants 10, 11 and 98 alive at the top and caught mutant 25. A release run
+counts the design description's twelve runs alone, where mutant 25 lives.
 
 Making the mutants
 ------------------
@@ -257,3 +257,35 @@ as for C0. They were not proved, and the equivalence checker was not run on
 them. The lockstep bench compares functional mode only, so scan mode was not
 checked. ``make n1-lockstep-planted`` and the CI steps ``mutants-quad-n1`` and
 ``mutants-top-n1`` were not run.
+
+Proofs on N1's sources
+----------------------
+
+The proofs of C0's equivalent mutants (runs/mutants-c0.rst, Proofs of the
+equivalent mutants) were run on N1's sources, with
+``MUTANT_PROOF_SOURCE=build/n1/source``, on 2026-12-22. N1's read side has
+the threshold input, which the shadow of the read-side proofs now takes too
+(commit f262f34); before that change the read-side proofs of N1 ended with
+counterexamples at the shadow's compare of ``q2t_fill_high``, since the
+shadow's threshold was left free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result on N1's sources
+   * - ``front-tags``, ``read-rule``
+     - proved (22:53, ``make mutant-proofs``)
+   * - ``lane``
+     - undecided after its 900 s limit in that run, with a release run and
+       CI beside it; proved in 936 s in a run of its own with
+       ``PROOF_TIMEOUT=2400`` (23:10 to 23:26)
+   * - ``mutant-01``, ``mutant-01-exact``, ``mutant-96``, ``mutant-98``
+     - proved (23:08, in the same run)
+   * - the eight bad inputs of ``make mutant-proofs-planted``
+     - each ended with a counterexample (22:49 to 22:53)
+
+So mutants 1 and 96 of the quad and 98 of the top are proved equivalent from
+reset on N1's sources, as on C0's. The proofs take the lane proof's head
+rule as an assumption in the read-side proofs, as for C0.
+
