@@ -504,3 +504,62 @@ Both N0 levels are signed off in release 1.2 (README, Status). The power and
 IR figures are estimates, because they count each register file at the
 specification's 1.5 mW.
 
+
+N1
+~~
+
+Revision N1 is N0 with the SKP removal threshold of every lane in a
+configuration register, ``SKIP_CFG`` at address ``8'h0A`` (bits 5:0, read and
+write, reset 24), which firmware sets for the PHY's SRIS figure. The interface
+specification (Margay-RXA interface, Revision N1) gives the register, its
+permitted range of 22 to 51 words and how that range follows from the lane
+FIFO, the ``core_clk`` edge at which a write reaches all 16 lanes, and what
+each reset does to it.
+
+To use it, write ``SKIP_CFG`` once after ``rst_n`` and before the links come
+up, with a value inside the range. A write outside 22 to 51 is malformed:
+``CFG_ERRORS`` counts it and the register keeps its value, so read it back
+if your firmware computes the value. A write while the links stream is
+allowed, and each lane compares its fill with the new value from the edge
+that the specification names. A quad's soft reset keeps the value, and
+``rst_n`` sets it back to 24. Until a packet first addresses ``8'h0A``, N1's
+ports equal N0's in every cycle in functional mode, so firmware written for N0
+runs unchanged. Firmware that must tell N1 from N0 reads ``SKIP_CFG``: N1
+answers, and N0 counts the read as malformed.
+
+N1 was made from N0's routed layouts by ECO stages that moved no N0 cell, so
+what you place is N0's: the outline (640.0 x 128.0 um), every port with its
+name, edge, layer, shape, place and order, the supply pins, straps and
+contract, the clocks, the port budgets, the resets and the scan ports. The
+sign-off of the N1 top checks ports, pins, pin order and outline against N0's
+routed top. Inside the top, each quad has six new pins,
+``t2q_skip_threshold[5:0]``, on its north edge east of its last N0 pin; they
+never reach the chip's edge. Take N1's GDS, netlists, SPEF, Liberty and SDC
+from ``build/handoff/N1``; its abstract (``margay_rxa.lef``) has N0's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N0 (release 1.2)
+     - N1 (release 1.3)
+   * - workload power of the block
+     - 115.7 mW
+     - 115.8 mW (goal at most 117.0 mW)
+   * - static IR drop in the top, worst alignment of the bumps
+     - 0.99% (VSS)
+     - 1.27% (VDD)
+   * - static IR drop in a quad
+     - 0.82% (VDD)
+     - 0.82% (VDD)
+   * - setup slack at SS, top and quad
+     - +25.8 ps and +92.2 ps
+     - +27.6 ps and +92.8 ps
+   * - hold slack at FF, top and quad
+     - +12.2 ps and +12.4 ps
+     - +12.2 ps and +12.4 ps
+
+The power and IR figures are estimates, because they count each register
+file at the specification's 1.5 mW. The N1 top is taken at the bump
+alignment that reads the largest drop with the quads' current, 20 um in x
+and y, where N0 was signed off at 20 um in y.

@@ -810,7 +810,7 @@ um2 (cells, taps and macros, the quads included at the top).
      - ``n1-eco.rst``
    * - 20:54
      - quad
-     - N1 ECO, hold repaired with 40 ps of margin (release 1.3, d6a76b5)
+     - N1 ECO, hold repaired with 40 ps of margin (d6a76b5)
      - 150.0 x 43.74
      - +79.8
      - 0
@@ -821,7 +821,7 @@ um2 (cells, taps and macros, the quads included at the top).
      - ``n1-eco.rst``, ``release-1.3.rst``
    * - 20:56
      - top
-     - N1 ECO on N0's routed top, on the N1 quad's views (release 1.3, d6a76b5)
+     - N1 ECO on N0's routed top, on the N1 quad's views (d6a76b5)
      - 640.0 x 128.0
      - +24.8
      - 0
@@ -863,10 +863,14 @@ and da7ea79 are in ``n0-floorplan.rst`` (Power after release 1.2).
 The rows from 20:00 on 2026-12-22 are N1's ECO stages on N0's routed
 databases before fillers. Their WNS and hold are the stage's own report on
 the extracted final wires; the hold of 20:00 is the sign-off's, which the
-stage had read as +0.4 ps. ``rxa_quad_n1-route.png`` and
-``margay_rxa_n1-routed.png`` are drawn by ``make n1-pictures`` from the final
-DEF of the 20:54 build, which equals the release 1.3 run's byte for byte.
-The area of the 20:00 build was not kept.
+stage had read as +0.4 ps. The area of the 20:00 build was not kept. The
+release 1.3 run of commit 83dc84a, on a clean clone, ran the same stages at
+23:13 and 23:14 and reported the same WNS and hold at both levels
+(``release-1.3.rst``), where the top's new cells and fillers now join the
+supply nets. ``rxa_quad_n1-route.png`` and ``margay_rxa_n1-routed.png`` are
+drawn by ``make n1-pictures`` from the final DEF; drawn again from a build
+whose final netlists and DEF equal the release 1.3 run's, they are the same
+files byte for byte.
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)

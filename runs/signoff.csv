@@ -68,6 +68,24 @@ margay_rxa_n0,setup_slack_ns,0.025845
 margay_rxa_n0,synth_cells,33068
 margay_rxa_n0,timed_endpoints,48961
 margay_rxa_n0,wire_length_um,928057
+margay_rxa_n1,bench_flit_bytes_per_cycle,128
+margay_rxa_n1,bench_latency_cycles,21
+margay_rxa_n1,bench_respin_backlog_words,22
+margay_rxa_n1,bench_respin_latency_cycles,20
+margay_rxa_n1,bench_respin_threshold_latency_cycles,19
+margay_rxa_n1,cell_area_um2,9560.44
+margay_rxa_n1,core_area_um2,80247.2
+margay_rxa_n1,die_area_um2,81920
+margay_rxa_n1,excepted_endpoints,22
+margay_rxa_n1,exceptions,7
+margay_rxa_n1,hold_slack_ns,0.012223
+margay_rxa_n1,max_delays_ns,1.8
+margay_rxa_n1,period_ns,1
+margay_rxa_n1,power_mw,115.799
+margay_rxa_n1,setup_slack_ns,0.027622
+margay_rxa_n1,synth_cells,32973
+margay_rxa_n1,timed_endpoints,49041
+margay_rxa_n1,wire_length_um,935897
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -137,3 +155,21 @@ rxa_quad_n0,setup_slack_ns,0.09218
 rxa_quad_n0,synth_cells,16709
 rxa_quad_n0,timed_endpoints,13473
 rxa_quad_n0,wire_length_um,103347
+rxa_quad_n1,bench_flit_bytes_per_cycle,128
+rxa_quad_n1,bench_latency_cycles,21
+rxa_quad_n1,bench_respin_backlog_words,22
+rxa_quad_n1,bench_respin_latency_cycles,20
+rxa_quad_n1,bench_respin_threshold_latency_cycles,19
+rxa_quad_n1,cell_area_um2,2444.42
+rxa_quad_n1,core_area_um2,6145.44
+rxa_quad_n1,die_area_um2,6561
+rxa_quad_n1,excepted_endpoints,2022
+rxa_quad_n1,exceptions,28
+rxa_quad_n1,hold_slack_ns,0.012445
+rxa_quad_n1,max_delays_ns,1
+rxa_quad_n1,period_ns,1
+rxa_quad_n1,power_mw,13.3882
+rxa_quad_n1,setup_slack_ns,0.092769
+rxa_quad_n1,synth_cells,16758
+rxa_quad_n1,timed_endpoints,13497
+rxa_quad_n1,wire_length_um,105454
