@@ -13,7 +13,9 @@ check in the phase "one response waits for cfg_out_ready"::
 
 Seen in ``signoff run signoff/margay_rxa_n1.toml --only gatesim`` on the build
 of commit 4a052b9 with the top's supply rules restored (2026-12-22, 21:37), and
-before that in the first release 1.3 run on b42d893. The RTL passes the same
+before that in the first release 1.3 run on b42d893. The release 1.3 run of
+commit 83dc84a gave the same two failures in its recording and its release
+run of the top (runs/release-1.3.rst). The RTL passes the same
 run in sign-off's bench check, and in that first release run the rtl and
 equiv checks proved the netlists against the RTL.
 
