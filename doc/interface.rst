@@ -96,22 +96,26 @@ quad's receive clock.
      - 4
      - out
      - ``core_clk``
-     - bit k: every lane of link k has word lock and no quad of it is in reset
+     - bit k: every lane of link k has word lock and no quad of it is in
+       reset, 0 for a link ID that the bifurcation lacks
    * - ``st_flit_lock``
      - 4
      - out
      - ``core_clk``
-     - bit k: link k is released and holds flit lock
+     - bit k: link k is released and holds flit lock, 0 for a link ID that
+       the bifurcation lacks
    * - ``st_flush``
      - 4
      - out
      - ``core_clk``
-     - bit k: one-cycle pulse when link k is flushed
+     - bit k: one-cycle pulse when link k is flushed, 0 for a link ID that
+       the bifurcation lacks
    * - ``st_drop``
      - 4
      - out
      - ``core_clk``
-     - bit k: one-cycle pulse when a flit of link k is discarded
+     - bit k: one-cycle pulse when a flit of link k is discarded, 0 for a
+       link ID that the bifurcation lacks
    * - ``cfg_in_data``
      - 32
      - in
@@ -307,7 +311,7 @@ at x8 and 8 at x4 for each link).
 
 Latency is counted from the rising ``core_clk`` edge at which byte 0 of a
 flit is at its lane pin (the first edge at or after the lane's receive-clock
-edge that samples it) to the edge at which ``flit_valid`` and ``flit_ready``
+edge that samples its first bit) to the edge at which ``flit_valid`` and ``flit_ready``
 are high with beat 0 of that flit. With ``flit_ready`` high, the buffer empty
 and the lanes of the link without skew, it is at most 22 core cycles at every
 width and at any bit offset, after any number of SKP ordered sets, when the
@@ -317,8 +321,7 @@ When the receive clock runs faster, the lane FIFOs fill by one word in about
 3,300 cycles until ordered-set words are removed above 32 words, so the
 latency grows by the elastic fill above the low-water mark of 3 words (at most
 30 cycles). That backlog is buffer occupancy and is excluded from the bound,
-as is the skew wait. After 50 SKP ordered sets at +300 ppm it is at most 2
-words.
+as is the skew wait.
 
 Deskew and release
 ------------------
@@ -342,7 +345,8 @@ Flush
 -----
 
 A link is flushed, ``st_flush`` pulses and the link's flush counter counts,
-when any of these happens while it is up or waiting for release:
+when any of these happens while ``st_link_up`` bit k is high (released or
+waiting for release):
 
 - flit lock is lost: a flit boundary falls inside a flit, or the quads of the
   link disagree on which words are ordered-set words or flit boundaries;
@@ -352,7 +356,10 @@ when any of these happens while it is up or waiting for release:
 - a lane's FIFO underflows (a read found it empty);
 - a parked lane of a waiting link is more than 32 words full (park timeout);
 - a quad of the link enters soft reset, or register ``LINK_CFG`` is written
-  with a changed bifurcation or reversal (this flushes every link).
+  with bits 2:0 or 7:4 changed, including the reversal bit of a link that the
+  bifurcation lacks (this flushes every link).
+
+While it is low, ``st_flush`` does not pulse and nothing is counted.
 
 A flush discards the link's unfinished flit. Flits that were complete before
 the flush still leave. The link then goes down and is released again as
@@ -365,6 +372,13 @@ The buffer holds 32 flits. Space for a whole flit is taken when its first
 bytes arrive. If the buffer is full at that moment, the whole flit is
 discarded, ``st_drop`` pulses for its link, the link's drop counter counts,
 and the link keeps flit lock. The flit buffer never stalls the lanes.
+
+- When flits of several links take space in the same cycle and fewer slots
+  are free than flits, the lower link IDs take them first.
+- A flit whose first bytes are on their way to the buffer when its link is
+  flushed is discarded. If the buffer is full when those bytes arrive, it
+  also counts as a discarded flit (``st_drop`` up to 2 cycles after
+  ``st_flush``, the drop count and ``EVENTS`` bit 4 + k).
 
 Configuration packets
 ---------------------
@@ -384,15 +398,17 @@ address in bits 7 to 0. Bits 27 to 8 are ignored.
      - none
    * - read (opcode 2)
      - header (last)
-     - header with opcode 3 and the same address, then data (last)
+     - header with opcode 3, bits 27 to 8 zero, and the same address, then
+       data (last)
 
 Any other packet is malformed: an unknown opcode, a write of one word or more
 than two, a read of more than one word, an address not in the map, or a write
 of a reserved bifurcation. A malformed packet is taken to its last word and
 has no effect except that ``CFG_ERRORS`` counts it. Packets are handled in
-order, so a read that follows a write returns the written value. At most one
-read response waits for ``cfg_out_ready``: the header of the next read is not
-taken until the previous response has left.
+order, so a read that follows a write returns the written value. After a
+one-word read header, ``cfg_in_ready`` stays low until that read's response
+has left, or for one cycle if the read is malformed. Otherwise one word is
+taken per cycle.
 
 A reset drops a packet that it cuts, and a pending response. ``cfg_in_ready``,
 ``cfg_out_valid`` and ``flit_valid`` are low from the moment ``rst_n`` falls
@@ -529,14 +545,19 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - reserved, reads 0
 
 ``RX_CFG`` and ``POLARITY`` reach a quad's receive domain only when that
-domain leaves reset: change them while the quad is held in ``SOFT_RESET`` or
-before ``rst_n`` is released, and the new values apply from the release.
+domain leaves reset: change them while the quad is held in ``SOFT_RESET``,
+and the new values apply when the bit is cleared.
 
 Counters saturate at ``16'hFFFF``. A write of any value to ``LINK_COUNT``\ k
 or ``CFG_ERRORS`` clears both of its counters, and an event in the same cycle
 as that write is lost. A read of ``EVENTS`` returns its bits and clears them,
-except that an event in the same cycle as the read stays set for the next
-read.
+except that an event on the edge at which the read acts stays set for the
+next read.
+
+A packet acts on the second ``core_clk`` edge after its last word is taken. A
+write's register holds the new value from that edge, and a counter event on
+that edge is lost. A read returns the values from before that edge, and an
+``EVENTS`` event on that edge stays for the next read.
 
 Resets
 ------
@@ -780,8 +801,8 @@ and its L0 bit is set. A flush of a link that is waiting for release does not
 set it, and neither does a discarded flit.
 
 A read of ``EVENTS`` returns the flag and clears it, with the rule of the
-other ``EVENTS`` bits: a loss that sets the flag on the same edge as the
-read is not in that read's data, and the flag stays set for the next read.
+other ``EVENTS`` bits: a loss that sets the flag on the edge at which the
+read acts is not in that read's data, and the flag stays set for the next read.
 Nothing else clears it.
 
 .. list-table::

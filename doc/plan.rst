@@ -592,14 +592,16 @@ Configuration
 
 The parser takes packets on ``cfg_in_*`` and answers reads on ``cfg_out_*``
 as the interface specification describes (Configuration packets, Registers).
-It takes one word per cycle and keeps at most one read response waiting. A
-malformed packet, or one cut by a reset, is dropped whole.
+It takes one word per cycle, except that after a one-word read header it
+takes none until that read's response has left, or for one cycle if the read
+is malformed. A malformed packet, or one cut by a reset, is dropped whole.
 
 A write to ``LINK_CFG`` that changes the bifurcation or a reversal flushes
 every link. ``SOFT_RESET`` drives ``t2q_soft_reset`` of each quad.
 ``RX_CFG`` and ``POLARITY`` drive the quads' static settings. A quad loads
 them only as its receive domain leaves reset, so you change them while the
-quad is held in ``SOFT_RESET`` or before ``rst_n`` rises.
+quad is held in ``SOFT_RESET``, and the new values apply when the bit is
+cleared.
 
 ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` are each ANDed with the
 output of the top's reset synchronizer, which falls at once with ``rst_n``, so
@@ -688,8 +690,7 @@ holds more than 32 words and ordered-set words are removed early (see Deskew
 and read control). Each word above the release backlog adds one cycle of
 latency, up to 30 cycles above the low-water mark of 3 words. That elastic
 fill is buffer occupancy, and the interface specification excludes it from
-the bound of 22 cycles, as it does the skew wait. After 50 SKP ordered sets at
-+300 ppm it is at most 2 words.
+the bound of 22 cycles, as it does the skew wait.
 
 Resets
 ------
@@ -766,13 +767,12 @@ analysis on ``scan_mode`` cannot remove. The two forms agree, because the
 synchronizer output is low whenever ``rst_n`` is low.
 
 The quad's timing view carries no arcs on ``rst_n``, because in functional
-mode the pin only clears the reset synchronizers. The period is therefore
-split between the levels. The quad holds its path from the pin to its
-synchronizers to 200 ps (143 ps in the routed quad at the slow corner), and
-the top bounds its own path from ``rst_n`` to the quads' pins at 800 ps. The
-quads' ``rst_n`` pins hang on a buffer of their own, fixed beside the
-``rst_n`` pin, so the long branch across the strip does not load the top's
-synchronizer and the port gates beside the pin.
+mode the pin only clears the reset synchronizers. The top bounds its own
+path from ``rst_n`` to the quads' pins at 800 ps, and the quad's constraints
+bound its path from the pin to its synchronizers at 1.0 ns (143 ps in the
+routed quad at the slow corner). The quads' ``rst_n`` pins hang on a buffer
+of their own, fixed beside the ``rst_n`` pin, so the long branch across the
+strip does not load the top's synchronizer and the port gates beside the pin.
 
 The flit stream's ``flit_valid`` is gated by a second core reset synchronizer
 that stands beside the north pins, because the path from the first one at the
@@ -1311,7 +1311,7 @@ Each top port sees a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
      - input and output 500 ps
    * - top ``rst_n`` to the quads' ``rst_n`` pins
      -
-     - 800 ps inside the top, 200 ps inside the quad
+     - 800 ps inside the top, 1.0 ns inside the quad
    * - quad ``rx_lN_data``, ``rx_lN_valid``
      - ``rx_clk``
      - input 400 ps (the top's 350 ps and 50 ps for the stub through the top)
