@@ -71,11 +71,13 @@ if {[info exists ::env(CORNER)]} {
     set_false_path -setup -from [get_ports rst_n]
 }
 
-# Bound the soft reset into the receive domain
-# The registered soft reset clears the receive synchronizer through its asynchronous input, so it acts while rx_clk
-# is stopped. The synchronizer releases it, so only a one-period bound is kept.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells *u_reset.soft_reset*] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_cells *u_reset.soft_reset*] -to [get_clocks rx_clk]
+# Bound the core resets into the receive domain
+# The registered soft reset and the synchronized core reset clear the receive synchronizer through its asynchronous
+# input, so they act while rx_clk is stopped and the receive domain leaves reset after the core side. The
+# synchronizer releases them, so only a one-period bound is kept.
+set receive_reset_sources [get_cells {*u_reset.soft_reset* *u_reset.u_core_reset.rst_stage2*}]
+set_max_delay 1000 -ignore_clock_latency -from $receive_reset_sources -to [get_clocks rx_clk]
+set_false_path -hold -from $receive_reset_sources -to [get_clocks rx_clk]
 
 # Bound the synchronized bits
 # Gray-coded FIFO pointers, lock levels, the receive reset report and the request and acknowledge toggles each
@@ -95,7 +97,8 @@ set_max_delay 1000 -ignore_clock_latency -from $held_words -to [get_clocks core_
 set_false_path -hold -from $held_words -to [get_clocks core_clk]
 
 # Bound the settings bundle
-# The receive settings are loaded only while the receive domain is held in reset, and an assertion in the
-# settings module holds the copy equal to its source while the domain runs, so the crossing is static.
+# The bundle is loaded only while the quad's core side is in reset or soft reset, which also holds the receive
+# synchronizer, and the receive copy takes it only while its domain is held in reset. An assertion in the settings
+# module holds the copy equal to its source while the domain runs, so the crossing is static.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells *u_settings.core_bundle*] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_cells *u_settings.core_bundle*] -to [get_clocks rx_clk]

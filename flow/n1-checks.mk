@@ -21,9 +21,11 @@ own-checks-n1: n1-source
 
 # Hold every pin of N0's final quad in N1's quad, where only the threshold's
 # six pins may be new
+PINS_NEW ?= $(N1_NEW_PINS)
+
 own-pins-held:
 	python3 -B scripts/check_pins_held.py --held $(PINS_HELD_DEF) --def $(QUAD_DIR)/final.def \
-	    $(foreach pin,$(N1_NEW_PINS),--new '$(pin)')
+	    $(foreach pin,$(PINS_NEW),--new '$(pin)')
 
 # Gate-level simulation of N1's top in the simulator. Sign-off's own gate
 # simulation drops one cell's update in the config run of both top netlists
@@ -34,7 +36,8 @@ own-pins-held:
 # computes it, must fail (gate-sim-planted).
 GATE_SIM_RUNS   ?= +test=config
 GATE_SIM_STARTS ?= x ones 1 2 3
-gate_sim = SIM=$(SIM) NETLIST=$(1) DESIGN=designs/$(TOP)_n1.json RUNS="$(GATE_SIM_RUNS)" STARTS="$(2)" \
+GATE_SIM_DESIGN ?= designs/$(TOP)_n1.json
+gate_sim = SIM=$(SIM) NETLIST=$(1) DESIGN=$(GATE_SIM_DESIGN) RUNS="$(GATE_SIM_RUNS)" STARTS="$(2)" \
            CELLS=$(OWN_OUT)/scan/cells.v OUT_DIR=$(3) tools/gate_sim.sh
 
 .PHONY: own-gate-sim gate-sim-n1-synth gate-sim-planted

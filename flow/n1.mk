@@ -35,17 +35,17 @@ $(3)/n1.patch.tcl: $(3)/synth.v $(2)/synth.v $(2)/final.v scripts/eco_cones.py s
                    $(4)
 	@mkdir -p $(3)/reports
 	python3 -B scripts/eco_cones.py --old $(2)/synth.v --new $(3)/synth.v --top $(1) --database $(2)/final.v \
-	    --settings flow/$(1)/n1_eco.tcl $$(addprefix --lib ,$$(N1_ECO_LIBS)) \
+	    --settings flow/$(1)/n1_eco.tcl --prefix n1_ $$(addprefix --lib ,$$(N1_ECO_LIBS)) \
 	    $$(addprefix --block ,$$(filter %/synth.v,$(4))) --patch $$@.new --report $(3)/reports/n1.cones.txt
 	mv $$@.new $$@
 
-$(3)/final.sha: $(3)/n1.patch.tcl $(2)/eco.odb $(2)/eco.def $(2)/eco.spef flow/lib/n1_eco.tcl flow/$(1)/n1_eco.tcl \
+$(3)/final.sha: $(3)/n1.patch.tcl $(2)/eco.odb $(2)/eco.def $(2)/eco.spef flow/lib/function_eco.tcl flow/$(1)/n1_eco.tcl \
                 $$(LEVEL_SDC_$(1)) $(4) $(LAYOUT_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(call stepping_file,$(1)) FORCE
 	$$(call stamp,$$(TOOL_VERSIONS) $$(DONT_TOUCH))
 
 $(3)/final.odb: $(3)/final.sha
-	$$(call STAGE_ENV,$(1)) BUILD_DIR=$(3) STEPPING=n0 SDC=$$(LEVEL_SDC_$(1)) START_DIR=$(2) ECO_PATCH=$(3)/n1.patch.tcl $(5) \
-	$$(PNR_RUN) -log $(3)/n1.log flow/lib/n1_eco.tcl
+	$$(call STAGE_ENV,$(1)) BUILD_DIR=$(3) STEPPING=n0 SDC=$$(LEVEL_SDC_$(1)) START_DIR=$(2) ECO_NAME=n1 ECO_PATCH=$(3)/n1.patch.tcl $(5) \
+	$$(PNR_RUN) -log $(3)/n1.log flow/lib/function_eco.tcl
 
 $(3)/final.def $(3)/final.v $(3)/final.spef $(3)/final.sdc: $(3)/final.odb ;
 

@@ -5,7 +5,10 @@ source flow/lib/corners.tcl
 source flow/lib/clock_report.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
-source flow/$level/n1_eco.tcl
+
+# The revision names the settings, the reports, the new nets and the log lines
+set eco_name $::env(ECO_NAME)
+source flow/$level/${eco_name}_eco.tcl
 
 set start_dir $::env(START_DIR)
 set patch     $::env(ECO_PATCH)
@@ -19,7 +22,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
-if {$n1_start_from_def} {
+if {$eco_start_from_def} {
     foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs {*}$block_lefs] {
         read_lef $lef
     }
@@ -36,7 +39,7 @@ read_constraints
 free_test_mode
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-log_step "loaded $start_dir/eco.[expr {$n1_start_from_def ? {def} : {odb}}]"
+log_step "loaded $start_dir/eco.[expr {$eco_start_from_def ? {def} : {odb}}]"
 
 # Check that the database carries what the start had
 set special 0
@@ -48,9 +51,9 @@ foreach net [$block getNets] {
 set counts [list special $special rules [llength [$block getNonDefaultRules]] regions [llength [$block getRegions]] \
     groups [llength [$block getGroups]] blockages [llength [$block getBlockages]] obstructions [llength [$block getObstructions]]]
 log_step "start: [join $counts { }]"
-foreach {kind least} $n1_start_counts {
+foreach {kind least} $eco_start_counts {
     if {[dict get $counts $kind] < $least} {
-        error "n1: the start has [dict get $counts $kind] $kind, $least expected"
+        error "$::eco_name: the start has [dict get $counts $kind] $kind, $least expected"
     }
 }
 
@@ -58,8 +61,8 @@ foreach {kind least} $n1_start_counts {
 foreach corner $corners {
     read_spef -corner $corner $start_dir/eco.spef
 }
-report_clock_tree $reports/n1.clock.before.txt
-report_corners n1.before
+report_clock_tree $reports/$::eco_name.clock.before.txt
+report_corners $::eco_name.before
 
 # Note every cell of the start
 set start_cells [dict create]
@@ -83,7 +86,7 @@ proc touch {net} {
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
-        error "n1: no instance $name"
+        error "$::eco_name: no instance $name"
     }
     return $inst
 }
@@ -91,7 +94,7 @@ proc find_inst {name} {
 proc find_iterm {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "n1: [$inst getName] has no pin $pin"
+        error "$::eco_name: [$inst getName] has no pin $pin"
     }
     return $iterm
 }
@@ -110,11 +113,11 @@ proc connect {iterm net} {
 proc new_cell {name master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
-        error "n1: no cell $master_name"
+        error "$::eco_name: no cell $master_name"
     }
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     if {$inst eq "NULL"} {
-        error "n1: cannot make $name, the name is taken"
+        error "$::eco_name: cannot make $name, the name is taken"
     }
     lappend ::new_cells $inst
     return $inst
@@ -134,13 +137,13 @@ proc patch_net {ref} {
         net {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
-                error "n1: no net $name"
+                error "$::eco_name: no net $name"
             }
         }
         port {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-                error "n1: no port $name"
+                error "$::eco_name: no port $name"
             }
             set net [$bterm getNet]
 
@@ -155,12 +158,12 @@ proc patch_net {ref} {
             set iterm [find_iterm [find_inst $name] $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "n1_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
+                set net [odb::dbNet_create $block "${::eco_name}_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
                 $iterm connect $net
             }
         }
         default {
-            error "n1: reference $ref is not handled"
+            error "$::eco_name: reference $ref is not handled"
         }
     }
     return $net
@@ -199,59 +202,59 @@ proc clock_source {net} {
 # on the clock leaf and scan enable of the reference register that its
 # pattern names. Every leaf must come from the clock port through buffers alone.
 proc clock_reference {name} {
-    foreach {pattern reference} $::n1_clock_references {
+    foreach {pattern reference} $::eco_clock_references {
         if {[string match $pattern [string map {\\ ""} $name]]} {
             return [find_inst $reference]
         }
     }
-    error "n1: no clock reference for $name"
+    error "$::eco_name: no clock reference for $name"
 }
 
 proc leaf_of {reference} {
     set net [[find_iterm $reference CLK] getNet]
-    if {[info exists ::env(N1_CLOCK_NET)]} {
-        set net [[ord::get_db_block] findNet $::env(N1_CLOCK_NET)]
+    if {[info exists ::env(ECO_CLOCK_NET)]} {
+        set net [[ord::get_db_block] findNet $::env(ECO_CLOCK_NET)]
         if {$net eq "NULL"} {
-            error "n1: no clock net $::env(N1_CLOCK_NET)"
+            error "$::eco_name: no clock net $::env(ECO_CLOCK_NET)"
         }
     }
     set source [clock_source $net]
-    if {$source ne [list port $::n1_clock_port]} {
-        error "n1: clock net [$net getName] comes from [join $source { }], not from port $::n1_clock_port through buffers alone"
+    if {$source ne [list port $::eco_clock_port]} {
+        error "$::eco_name: clock net [$net getName] comes from [join $source { }], not from port $::eco_clock_port through buffers alone"
     }
     return $net
 }
 
-foreach {pattern name} $n1_clock_references {
+foreach {pattern name} $eco_clock_references {
     set leaf [leaf_of [find_inst $name]]
-    log_step "n1: new registers $pattern on [$leaf getName], which $n1_clock_port drives through buffers alone"
+    log_step "$::eco_name: new registers $pattern on [$leaf getName], which $eco_clock_port drives through buffers alone"
 }
 set new_registers {}
 set clock_nets {}
 
-proc n1_register {name synth_master} {
+proc eco_register {name synth_master} {
     if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $synth_master -> drive flavor]} {
-        error "n1: register $name is a $synth_master, which has no scan twin"
+        error "$::eco_name: register $name is a $synth_master, which has no scan twin"
     }
     set reference [clock_reference $name]
     set inst [new_cell $name SDFHx${drive}_ASAP7_75t_$flavor]
     set leaf [leaf_of $reference]
     connect [find_iterm $inst CLK] $leaf
     connect [find_iterm $inst SE] [[find_iterm $reference SE] getNet]
-    set net [odb::dbNet_create [ord::get_db_block] "n1_[regsub -all {[^A-Za-z0-9]+} $name _]_qn"]
+    set net [odb::dbNet_create [ord::get_db_block] "${::eco_name}_[regsub -all {[^A-Za-z0-9]+} $name _]_qn"]
     connect [find_iterm $inst QN] $net
     lappend ::new_registers $inst
     lappend ::clock_nets [$leaf getName]
 }
 
-proc n1_gate {name master pins} {
+proc eco_gate {name master pins} {
     set inst [new_cell $name $master]
     foreach {pin ref} $pins {
         connect [find_iterm $inst $pin] [patch_net $ref]
     }
 }
 
-proc n1_connect {name pin ref} {
+proc eco_connect {name pin ref} {
     set old [connect [find_iterm [find_inst $name] $pin] [patch_net $ref]]
     if {$old ne "NULL"} {
         lappend ::old_nets [$old getName]
@@ -259,10 +262,10 @@ proc n1_connect {name pin ref} {
 }
 
 # New ports, each beside a port of the start, on its layer and in its shape
-foreach {name neighbour offset} $n1_pins {
+foreach {name neighbour offset} $eco_pins {
     set other [$block findBTerm $neighbour]
     if {$other eq "NULL"} {
-        error "n1: no port $neighbour"
+        error "$::eco_name: no port $neighbour"
     }
     set other_pin [lindex [$other getBPins] 0]
     set box [lindex [$other_pin getBoxes] 0]
@@ -275,7 +278,7 @@ foreach {name neighbour offset} $n1_pins {
     odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]
     $pin setPlacementStatus [$other_pin getPlacementStatus]
     touch $net
-    log_step "n1: port $name on [[$box getTechLayer] getName] at [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $offset}]] um"
+    log_step "$::eco_name: port $name on [[$box getTechLayer] getName] at [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $offset}]] um"
 }
 
 # Check that the new pins keep the spacing of their neighbours
@@ -289,7 +292,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach {name neighbour offset} $n1_pins {
+foreach {name neighbour offset} $eco_pins {
     lassign [lsearch -inline -index 0 $pin_boxes $name] -> layer x0 y0 x1 y1
     foreach other $pin_boxes {
         lassign $other other_name other_layer ox0 oy0 ox1 oy1
@@ -297,8 +300,8 @@ foreach {name neighbour offset} $n1_pins {
             continue
         }
         set gap [expr {max($ox0 - $x1, $x0 - $ox1)}]
-        if {$gap < $n1_pin_gap * $dbu} {
-            error "n1: port $name stands [expr {$gap / double($dbu)}] um from $other_name"
+        if {$gap < $eco_pin_gap * $dbu} {
+            error "$::eco_name: port $name stands [expr {$gap / double($dbu)}] um from $other_name"
         }
     }
 }
@@ -308,7 +311,7 @@ global_route -start_incremental
 source $patch
 read_constraints
 free_test_mode
-log_step "n1: [llength $new_cells] cells made, [llength $old_nets] inputs moved off their old nets"
+log_step "$::eco_name: [llength $new_cells] cells made, [llength $old_nets] inputs moved off their old nets"
 
 # Sweep the logic that drove only the replaced inputs. Registers, macros,
 # clock gates, spares and held cells stay.
@@ -354,7 +357,7 @@ while {[llength $queue] > 0} {
     odb::dbNet_destroy $net
     dict unset touched $name
 }
-log_step "n1: [llength $removed] cells removed whose function the change replaces"
+log_step "$::eco_name: [llength $removed] cells removed whose function the change replaces"
 
 # Hold the start cells in place while the new ones are legalized
 proc hold_start_cells {} {
@@ -433,17 +436,17 @@ foreach inst $new_registers {
     $inst setLocation {*}[[clock_reference [$inst getName]] getLocation]
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
-    foreach {pattern group_name} $n1_groups {
+    foreach {pattern group_name} $eco_groups {
         if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
             set group [$block findGroup $group_name]
             if {$group eq "NULL"} {
-                error "n1: no group $group_name"
+                error "$::eco_name: no group $group_name"
             }
             $group addInst $inst
         }
     }
 }
-lassign [[find_inst [lindex $n1_clock_references 1]] getLocation] reference_x reference_y
+lassign [[find_inst [lindex $eco_clock_references 1]] getLocation] reference_x reference_y
 set new_gates {}
 foreach inst $new_cells {
     if {$inst ni $new_registers} {
@@ -467,7 +470,7 @@ hold_start_cells
 detailed_placement
 free_start_cells
 check_placement
-log_step "n1: new cells placed, [count_moved] start cells moved"
+log_step "$::eco_name: new cells placed, [count_moved] start cells moved"
 
 # Scan inputs that a net reaches through repeaters
 proc scan_loads {net} {
@@ -510,7 +513,7 @@ proc chain_flops {index} {
             break
         }
         if {[llength $loads] > 1} {
-            error "n1: chain $index branches to [llength $loads] scan inputs after [llength $flops] flops"
+            error "$::eco_name: chain $index branches to [llength $loads] scan inputs after [llength $flops] flops"
         }
         set flop [lindex $loads 0]
         lappend flops $flop
@@ -525,7 +528,7 @@ set chain_of [dict create]
 set chain_length [dict create]
 foreach spec $scan_chains {
     lassign $spec chain_clock first last
-    if {$chain_clock ne $n1_clock_port} {
+    if {$chain_clock ne $eco_clock_port} {
         continue
     }
     for {set index $first} {$index <= $last} {incr index} {
@@ -553,7 +556,7 @@ foreach inst $new_registers {
         }
     }
     if {$best eq ""} {
-        error "n1: no chain of $n1_clock_port has room for [$inst getName]"
+        error "$::eco_name: no chain of $eco_clock_port has room for [$inst getName]"
     }
     set next [$block findInst $best]
     set index [dict get $chain_of $best]
@@ -563,7 +566,7 @@ foreach inst $new_registers {
     dict incr chain_length $index
     dict set chain_of [$inst getName] $index
     lappend scan_links [list [$inst getName] $index $best [format %.1f [expr {$best_distance / double($dbu)}]]]
-    log_step "n1: [$inst getName] on chain $index ahead of $best, [dict get $chain_length $index] flops"
+    log_step "$::eco_name: [$inst getName] on chain $index ahead of $best, [dict get $chain_length $index] flops"
 }
 
 # Route the changed nets again
@@ -631,7 +634,7 @@ foreach name [limit_nets] {
     }
 }
 set slow_nets [limit_nets]
-log_step "n1: sized up $sized new drivers, [llength $slow_nets] changed nets still over a limit: [join $slow_nets { }]"
+log_step "$::eco_name: sized up $sized new drivers, [llength $slow_nets] changed nets still over a limit: [join $slow_nets { }]"
 if {[llength $slow_nets] > 0} {
     set kept {}
     foreach name [dict keys $touched] {
@@ -648,30 +651,30 @@ if {[llength $slow_nets] > 0} {
         $net setDoNotTouch 0
     }
 }
-log_step "n1: [expr {[llength [$block getInsts]] - $before}] cells after the slew repair"
+log_step "$::eco_name: [expr {[llength [$block getInsts]] - $before}] cells after the slew repair"
 estimate_parasitics -global_routing
 if {[worst_slack -max] < 0} {
     repair_setup -setup_margin 0.0
-    log_step "n1: [expr {[llength [$block getInsts]] - $before}] cells after the setup repair"
+    log_step "$::eco_name: [expr {[llength [$block getInsts]] - $before}] cells after the setup repair"
 }
-if {![info exists n1_hold_margin]} {
-    set n1_hold_margin $routed_hold_margin
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin $routed_hold_margin
 }
-repair_timing -hold -hold_margin $n1_hold_margin
-log_step "n1: [expr {[llength [$block getInsts]] - $before}] cells after the hold repair"
+repair_timing -hold -hold_margin $eco_hold_margin
+log_step "$::eco_name: [expr {[llength [$block getInsts]] - $before}] cells after the hold repair"
 detailed_placement
 free_start_cells
 global_route -end_incremental
 foreach item $held {
     $item setDoNotTouch 0
 }
-log_step "n1: repair added [expr {[llength [$block getInsts]] - $before}] cells, [count_moved] start cells moved"
+log_step "$::eco_name: repair added [expr {[llength [$block getInsts]] - $before}] cells, [count_moved] start cells moved"
 
 # Route in detail and clear the last markers
-detailed_route -output_drc $reports/n1.drc.rpt -verbose 1
-clear_route_markers $reports/n1.drc.rpt n1
-check_antennas -report_file $reports/n1.antenna.rpt
-log_step "n1: [route_violations $reports/n1.drc.rpt] routing violations, [count_moved] start cells moved"
+detailed_route -output_drc $reports/$::eco_name.drc.rpt -verbose 1
+clear_route_markers $reports/$::eco_name.drc.rpt $::eco_name
+check_antennas -report_file $reports/$::eco_name.antenna.rpt
+log_step "$::eco_name: [route_violations $reports/$::eco_name.drc.rpt] routing violations, [count_moved] start cells moved"
 
 # Record the cells added, removed, resized and moved, and the nets rerouted
 set added {}
@@ -698,7 +701,7 @@ foreach name [lsort [dict keys $touched]] {
         lappend rerouted $name
     }
 }
-set out [open $reports/n1.eco.txt w]
+set out [open $reports/$::eco_name.eco.txt w]
 puts $out "# cells added: [llength $added]"
 foreach item $added {
     puts $out "added [join $item { }]"
@@ -732,11 +735,11 @@ foreach name [dict keys $start_cells] {
         incr placed_cells
     }
 }
-log_step [format "n1: %d cells added (%.2f%% of %d), %d removed, %d resized, %d moved, %d nets rerouted" \
+log_step [format "$::eco_name: %d cells added (%.2f%% of %d), %d removed, %d resized, %d moved, %d nets rerouted" \
     [llength $added] [expr {100.0 * [llength $added] / $placed_cells}] $placed_cells [llength $removed] \
     [llength $resized] [llength $moved] [llength $rerouted]]
 if {[llength $moved] > 0} {
-    error "n1: [llength $moved] start cells moved"
+    error "$::eco_name: [llength $moved] start cells moved"
 }
 
 # Time the new wires, then report the clock tree and the changed paths. The
@@ -745,11 +748,11 @@ if {[llength $moved] > 0} {
 extract_corners $build/final.spef
 read_constraints
 free_test_mode
-report_clock_tree $reports/n1.clock.txt
-report_corners n1
-report_eco_provisions $reports/n1.eco_provisions.txt
-set out [open $reports/n1.paths.txt w]
-foreach {from to} $n1_paths {
+report_clock_tree $reports/$::eco_name.clock.txt
+report_corners $::eco_name
+report_eco_provisions $reports/$::eco_name.eco_provisions.txt
+set out [open $reports/$::eco_name.paths.txt w]
+foreach {from to} $eco_paths {
     set ends [find_timing_paths -path_delay max -corner SS -from [eval $from] -to [eval $to] -group_path_count 1000 -sort_by_slack]
     set worst [expr {[llength $ends] > 0 ? [get_property [lindex $ends 0] slack] : "none"}]
     puts $out "setup at SS from $from to $to: [llength $ends] paths, worst slack $worst ps"
@@ -757,7 +760,7 @@ foreach {from to} $n1_paths {
         puts $out [format "  %8.1f  %s -> %s" [get_property $path_end slack] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
-    log_step "n1: setup at SS from $from to $to: worst slack $worst ps"
+    log_step "$::eco_name: setup at SS from $from to $to: worst slack $worst ps"
 }
 close $out
 
