@@ -184,7 +184,8 @@ CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad covera
             quad-place quad-views early-quad equiv-quad floorplan-quad \
             top-synth early-top top-place floorplan-top bench four-state \
             design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0 \
-            design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1 gate-sim-n1
+            design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1 gate-sim-n1 \
+            design-n2 mutants-quad-n2 n2-faults n2-quad floorplan-n2
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -326,6 +327,30 @@ ci-floorplan-n1: ci-n1-quad
 ci-gate-sim-n1: ci-design-n1
 	$(call ci_step,gate-sim-n1,$(MAKE) --no-print-directory n1-synth && \
 	    $(MAKE) --no-print-directory gate-sim-n1-synth gate-sim-planted)
+
+# N2 sources, bench and the quad's mutants, the runs of the two mended faults
+# on N1's RTL and N2's, and the quad's ECO on N1's routed quad with every N1
+# pin held
+quad_n2_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD)_n2.toml
+top_n2_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(TOP)_n2.toml
+
+ci-design-n2: $(MACRO_LIB)
+	$(call ci_step,design-n2,$(MAKE) --no-print-directory n2-source && \
+	    $(quad_n2_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD)_n2 && \
+	    $(top_n2_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP)_n2)
+
+ci-mutants-quad-n2: ci-design-n2
+	$(call ci_step,mutants-quad-n2,$(quad_n2_signoff) --only mutants --out $(CI_OUT)/$(QUAD)_n2-mutants)
+
+ci-n2-faults: ci-design-n2
+	$(call ci_step,n2-faults,$(MAKE) --no-print-directory n2-faults)
+
+ci-n2-quad: ci-n1-quad ci-design-n2
+	$(call ci_step,n2-quad,$(MAKE) --no-print-directory n2-quad)
+
+ci-floorplan-n2: ci-n2-quad
+	$(call ci_step,floorplan-n2,$(MAKE) --no-print-directory own-pins-held BUILD=$(N2_BUILD) \
+	    PINS_HELD_DEF=$(N1_BUILD)/$(QUAD)/final.def PINS_NEW=)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
@@ -480,14 +505,16 @@ RELEASE_CONFIGS  := $(QUAD) $(TOP) $(QUAD)_b1 $(TOP)_b1
 C0_CONFIGS       := $(QUAD)_c0 $(TOP)_c0
 N0_CONFIGS       := $(QUAD)_n0 $(TOP)_n0
 N1_CONFIGS       := $(QUAD)_n1 $(TOP)_n1
-ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS) $(N1_CONFIGS)
-SIGNOFF_CONFIGS  ?= $(N1_CONFIGS)
+N2_CONFIGS       := $(QUAD)_n2 $(TOP)_n2
+ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS) $(N1_CONFIGS) $(N2_CONFIGS)
+SIGNOFF_CONFIGS  ?= $(N2_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
-OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-checks-n1
+OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-checks-n1 own-checks-n2
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
 N0_HASHES        := runs/release-1.2.sha256
 N1_HASHES        := runs/release-1.3.sha256
+N2_HASHES        := runs/release-1.4.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -530,6 +557,9 @@ SIGNOFF_ARGS_$(TOP)_n0  = -D a0=$(TOP_DIR) -D quad=$(N0_BUILD)/$(QUAD) -D quad_v
 SIGNOFF_ARGS_$(QUAD)_n1 = -D n0=$(N0_BUILD)/$(QUAD) -D quad=$(N1_BUILD)/$(QUAD)
 SIGNOFF_ARGS_$(TOP)_n1  = -D n0=$(N0_BUILD)/$(TOP) -D quad=$(N1_BUILD)/$(QUAD) -D quad_views=$(N1_BUILD)/$(QUAD)/views \
                            -D top=$(N1_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n1
+SIGNOFF_ARGS_$(QUAD)_n2 = -D start=$(N2_START_DIR) -D quad=$(N2_BUILD)/$(QUAD)
+SIGNOFF_ARGS_$(TOP)_n2  = -D quad=$(N2_BUILD)/$(QUAD) -D quad_views=$(N2_BUILD)/$(QUAD)/views \
+                           -D top=$(N2_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n2
 
 # Print each run's verdict, and fail if a run failed
 define signoff_verdicts
@@ -543,7 +573,7 @@ exit $$status
 endef
 
 .PHONY: signoff signoff-release signoff-verdicts
-signoff: quad-handoff top-handoff b1 c0 n0 n1 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml \
+signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml \
          signoff/$(TOP)_n1.bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
@@ -562,6 +592,13 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 signoff/$(TOP).bumps.toml signoff/
 	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-n0.log; \
 	    configs="$(N0_CONFIGS) $$configs"; \
 	fi; \
+	if $(MAKE) --no-print-directory release-check-n1 > $(SIGNOFF_LOGS)/release-check-n1.log 2>&1; then \
+	    echo "signoff: N1 equals release 1.3, whose sign-off record stands"; \
+	else \
+	    echo "signoff: N1 differs from release 1.3, so it is signed off again"; \
+	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-n1.log; \
+	    configs="$(N1_CONFIGS) $$configs"; \
+	fi; \
 	if $(MAKE) --no-print-directory release-check-a0 > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
 	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
 	else \
@@ -576,16 +613,17 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 signoff/$(TOP).bumps.toml signoff/
 	done; \
 	exit $$status
 
-# Compare A0's and B1's final netlists and DEF with those of release 1.0, and
-# C0's with those of release 1.1, and N0's with those of release 1.2. The build
-# of each release's commit from a clean clone wrote its list with make
-# release-hashes, release-hashes-c0 or release-hashes-n0.
-.PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-hashes \
-        release-hashes-c0 release-hashes-n0 release-hashes-n1 signoff-runs
+# Compare A0's and B1's final netlists and DEF with those of release 1.0, C0's
+# with those of release 1.1, N0's with release 1.2's and N1's with release
+# 1.3's. The build of each release's commit from a clean clone wrote its list
+# with make release-hashes or release-hashes-REVISION.
+.PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2 \
+        release-hashes release-hashes-c0 release-hashes-n0 release-hashes-n1 release-hashes-n2 signoff-runs
 RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
 C0_FILES       = $(foreach level,$(C0_BUILD)/$(QUAD) $(C0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N0_FILES       = $(foreach level,$(N0_BUILD)/$(QUAD) $(N0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N1_FILES       = $(foreach level,$(N1_BUILD)/$(QUAD) $(N1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
+N2_FILES       = $(foreach level,$(N2_BUILD)/$(QUAD) $(N2_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
 release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1
 
@@ -612,6 +650,12 @@ release-check-n1:
 
 release-hashes-n1: n1
 	sha256sum $(N1_FILES) > $(N1_HASHES)
+
+release-check-n2:
+	sha256sum --check $(N2_HASHES)
+
+release-hashes-n2: n2
+	sha256sum $(N2_FILES) > $(N2_HASHES)
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 
@@ -658,6 +702,8 @@ $(SIGNOFF_LOGS)/$(TOP)_n0.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
 $(SIGNOFF_LOGS)/$(TOP)_n0-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n0.status
 $(SIGNOFF_LOGS)/$(TOP)_n1.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
 $(SIGNOFF_LOGS)/$(TOP)_n1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
+$(SIGNOFF_LOGS)/$(TOP)_n2.status: $(SIGNOFF_LOGS)/$(QUAD)_n2.status
+$(SIGNOFF_LOGS)/$(TOP)_n2-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n2.status
 ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
 $(foreach config,$(ALL_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
@@ -826,11 +872,15 @@ include eco/c0.mk
 include eco/c0-equiv.mk
 include flow/n0.mk
 include eco/n1.mk
+include eco/n2.mk
 include flow/n1.mk
+include flow/n2.mk
 include flow/n1-checks.mk
+include flow/n2-checks.mk
 include tests/lockstep/lockstep.mk
 include tests/mutants/proofs.mk
 include tests/n1/n1.mk
+include tests/n2/n2.mk
 
 # Hand-off views of A0, B1, C0, N0 and N1, each revision into a folder of its own
 include flow/handoff.mk
