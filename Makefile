@@ -882,12 +882,13 @@ include tests/mutants/proofs.mk
 include tests/n1/n1.mk
 include tests/n2/n2.mk
 
-# Hand-off views of A0, B1, C0, N0 and N1, each revision into a folder of its own
+# Hand-off views of A0, B1, C0, N0, N1 and N2, each revision into a folder of its own
 include flow/handoff.mk
 
-handoff: quad-handoff top-handoff b1 c0 n0 n1
+handoff: quad-handoff top-handoff b1 c0 n0 n1 n2
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C0 HANDOFF_BUILD=$(C0_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N0 HANDOFF_BUILD=$(N0_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N1 HANDOFF_BUILD=$(N1_BUILD)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N2 HANDOFF_BUILD=$(N2_BUILD)

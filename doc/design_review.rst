@@ -437,3 +437,45 @@ project's own checks.
      - ``make n1-lockstep``, whose stimulus stays off ``8'h0A``, and bench
        run ``test=skip_resets``, which reads 24 in the first cycle after
        ``rst_n`` (runs/n1-bench.rst).
+
+Faults found after release 1.3
+------------------------------
+
+Two faults of the RTL of every revision up to N1 were shown with failing
+cases after release 1.3 and are mended in N2. Both were faults against the
+plan as written: the plan claimed that the receive settings change only while
+their domain is in reset, and that a false park fails flit lock at the next
+real boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A ``rst_n`` pulse of 50 to 800 ps that starts just after a
+       ``core_clk`` edge and ends before the next one, with a receive edge
+       after its end in the same core period, releases the receive domain
+       before the settings bundle takes the top's reset values, so the
+       lanes keep the ``RX_CFG`` and ``POLARITY`` values from before the
+       pulse.
+     - serious
+     - The receive synchronizer takes the quad's core reset at its
+       asynchronous input (plan, section Resets).
+     - Bench run ``test=short_reset``, failing on N1's RTL and passing on
+       N2's (runs/n2-faults.rst), and the sign-off's crossing check of
+       ``rxa_quad_n2``.
+   * - F2
+     - After a flush, a lane whose FIFO holds a flit word with 8'h2D in
+       bytes 0 and 1 parks on the word after it, or one word late when that
+       word starts a flit, and the link is released out of step: flits mix
+       one lane's words from other stream positions with flit lock held.
+     - serious
+     - A two-byte training-set match counts toward the boundary tag only
+       inside a training group (plan, section Classifier and tags).
+     - Bench runs ``test=ts_data`` and ``test=ts_boundary``, failing on
+       N1's RTL and passing on N2's (runs/n2-faults.rst).

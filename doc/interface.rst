@@ -237,8 +237,13 @@ The far end sends, on every lane of a link at the same word position:
 - in L0, flits back to back, with a SKP ordered set between two flits at most
   every 64 flits: one to eight SKP words followed by one SKP end word.
 
-The first data word after any ordered-set word is a flit boundary: it carries
-the first bytes of a flit.
+The first word after an ordered-set word that is not an ordered-set word
+itself is a flit boundary: it carries the first bytes of a flit. For this
+rule a training-set word counts only inside a training group, that is,
+directly after an EIEOS or after another training-set word of the group.
+Flit data can hold a word whose bytes 0 and 1 match a training-set symbol.
+Such a word never makes the next word a boundary, and it is the boundary
+itself when it is the first word of a flit.
 
 Word lock
 ---------
@@ -1028,3 +1033,31 @@ differ: a read of ``SKIP_CFG`` is answered in N1, an in-range write changes
 the threshold, and neither counts in ``CFG_ERRORS``. The ``ID`` register
 still reads ``32'h4D52_5841``, and software tells N1 from N0 by a read of
 ``SKIP_CFG``, which N1 answers and N0 counts as malformed.
+
+Revision N2
+-----------
+
+N2 is N1 with two mends in the quad. Every port, register, address and reset
+value is N1's, and the sections above describe N2. Software cannot tell N2
+from N1. Every earlier revision, A0 to N1, differs in two cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - A0 to N1
+     - N2
+   * - a ``rst_n`` pulse that holds no ``core_clk`` edge, with a receive
+       edge between its end and the next core edge
+     - the receive domain leaves reset on the ``RX_CFG`` and ``POLARITY``
+       values from before the pulse and keeps them until the next soft reset
+       of its quad
+     - every receive domain runs on the reset values
+   * - a flit word whose bytes 0 and 1 match a training-set symbol, in a
+       lane that is discarding after a flush
+     - the next word is taken as a flit boundary, or, when the matching word
+       is the first of its flit, the boundary moves one word later. The lane
+       can park out of step with its link, whose flits then mix words of
+       different stream positions until a lane error flushes the link.
+     - the boundary stays on the first word of the flit (Ordered sets and
+       lane framing)

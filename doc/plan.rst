@@ -160,16 +160,17 @@ tag bits:
   sets and the others before L0).
 - ``boundary`` is set for the first data word after an ordered-set word.
 
-A flop remembers whether the previous written word was an ordered-set word.
-The type of the last ordered set is kept for ``q2t_os_type``.
+A flop remembers whether the previous aligned word ended an ordered set, and
+a second one whether it was an EIEOS or a training set of the group that
+follows it. The type of the last ordered set is kept for ``q2t_os_type``.
 
-Note that a training set is recognised by two bytes, so about one data word in
-32,768 (two patterns of 16 bits) is tagged as an ordered-set word and the word
-after it as a boundary. After release the quad vote keeps such a tag out of
-every decision. Before release, a lane that parks on such a false boundary
-makes its link fail flit lock at the next real boundary, and the link is
-flushed and parks again. At x4 a lane reads at most 512 words between SKP
-ordered sets, so about 1.6% of parks per lane end this way (an estimate).
+A training set is recognised by two bytes, so about one data word in 32,768
+(two patterns of 16 bits) is tagged ``os``. Such a match ends an ordered set
+only inside a training group, so a data word that matches makes no boundary
+behind it, and a first flit word that matches keeps its own ``boundary`` tag.
+A lane in discard, which parks on its own tag without the quad vote, therefore
+parks only at the first word of a flit. After release the quad vote keeps the
+word's ``os`` tag out of every decision.
 
 Lane FIFO
 ~~~~~~~~~
@@ -714,8 +715,9 @@ is the soft reset of a quad's receive domain.
      - ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` low at once, a
        packet in progress and a waiting response dropped, the status outputs
        at their reset values from the next ``core_clk`` edge
-     - each domain leaves reset two edges of its clock after ``rst_n``
-       rises, and the core side of each FIFO waits for its receive domain
+     - each core domain leaves reset two edges of its clock after ``rst_n``
+       rises, each receive domain two of its edges after its quad's core
+       side, and the core side of each FIFO waits for its receive domain
        (below)
    * - ``SOFT_RESET`` bit q
      - the receive domain of quad q, the core side of its four FIFOs, and
@@ -728,8 +730,9 @@ is the soft reset of a quad's receive domain.
        and the lanes hunt for word lock again
 
 The soft reset works through a handshake. The top's ``SOFT_RESET`` bit reaches
-the quad's ``t2q_soft_reset`` register, whose output, ANDed with ``rst_n``,
-drives the asynchronous input of the receive domain's reset synchronizer. Its
+the quad's ``t2q_soft_reset`` register, whose output, ANDed with ``rst_n``
+and the quad's core reset, drives the asynchronous input of the receive
+domain's reset synchronizer. Its
 output falls at once, even with ``rx_clk`` stopped. On ``core_clk`` the quad
 does three things.
 
@@ -751,6 +754,16 @@ ignores the quad's flags while ``q2t_in_reset`` is set.
 After ``rst_n`` the same logic applies with the pending flag at 0. The core
 side of each FIFO leaves reset only when the synchronized receive reset is
 high, so a late receive clock holds it.
+
+The quad's core reset holds the receive synchronizer too, so a receive domain
+leaves reset only after its quad's core side, and every core register that a
+receive domain reads (the settings bundle, the read pointer and the overflow
+acknowledge) holds its reset value by then. This matters for a ``rst_n``
+pulse that holds no ``core_clk`` edge. The top's ``RX_CFG`` and ``POLARITY``
+take their reset values on the first core edge after the pulse, and the
+quad's settings bundle takes them on the second, which the quad's core reset
+still covers, while a receive edge can fall between the end of the pulse and
+the first core edge.
 
 The Gray write pointer jumps to 0 when the receive side clears, which can
 change several bits at once. The core side ignores the synchronized pointer
@@ -824,7 +837,7 @@ inputs are held to 1.0 ns, which is the specification's limit for them.
    * - ``lock_count``, ``marker_interval``, polarity override and invert
      - core to receive
      - static bundle, loaded as the receive domain leaves reset
-   * - soft reset
+   * - soft reset and the quad's core reset
      - core to receive
      - reset, asynchronous assert of the receive reset synchronizer
    * - receive reset state
@@ -837,9 +850,12 @@ inputs are held to 1.0 ns, which is the specification's limit for them.
      - pins to all domains
      - static in ``func``
 
-The bundle changes only while its receive domain is in reset. An assertion in
-the settings module checks that the receive copy equals its core source
-whenever the receive domain runs.
+The bundle loads only while the quad's core side is in reset or soft reset,
+and both hold the receive reset synchronizer, which releases the receive
+domain at least one receive edge after the bundle's last load. The receive
+copy loads only while its domain is in reset, so it ends on the settled
+bundle. An assertion in the settings module checks that the receive copy
+equals its core source whenever the receive domain runs.
 
 Scan
 ----
@@ -2049,3 +2065,47 @@ one exception, and the top's keeps all four. The frozen check gives the cells
 added, removed, resized and moved and the nets rerouted, and the goals hold
 the cells added to 1% and the cells moved to none. The project's floorplan
 check holds every N0 pin of the quad to its N0 shape and place, in CI too.
+
+Revision N2
+-----------
+
+N2 is N1 with two mends in the quad (the interface specification, section
+Revision N2). The receive reset synchronizer takes the quad's core reset at
+its asynchronous input beside ``rst_n`` and the soft reset (Resets), and each
+lane's classifier counts a two-byte training-set match toward its flit
+boundary only inside a training group (Classifier and tags). The top's RTL,
+netlist and layout are N1's. ``make n2`` builds N2 from N1 into
+``build/n2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - N1
+     - N2
+   * - function
+     - N0's with ``SKIP_CFG``
+     - N1's, with the receive domains released after the quad's core side
+       and the boundary rule of the interface specification
+   * - quad
+     - ECO stage on N0's routed quad
+     - the same ECO stage on N1's routed quad with its fillers taken out,
+       N1's ports, pins, pin order and outline kept, no N1 cell moved
+   * - top
+     - ECO stage on N0's routed top
+     - N1's routed top unchanged, with the N2 quad's views and GDS
+   * - new flops
+     - the threshold copies, on ``core_clk``
+     - one training-group flag a lane, on that lane's ``rx_clk`` leaf,
+       stitched into an ``rx_clk`` chain with room near it
+   * - targets
+     - N0's locked limits and release 1.2's targets
+     - the same
+
+N1's netlist holds each lane's ordered-set compares only merged into its
+``os`` tag and type code, so the stage builds the compares that the new
+boundary logic needs again from the aligned word's flops. That is most of the
+added cells, and the goal on cells added is 2% of the placed cells in place of
+N1's 1%. The sign-off's equivalence check proves the ECO netlist against the
+N2 RTL resynthesized, and its frozen check holds the top to N1's routed top
+in every item.

@@ -20,7 +20,7 @@ Method
 by input, for every register, macro and block pin and every output port. A
 cone of the same shape is taken as unchanged, 8,192 random values of the
 registers and ports find most changes, and the z3 prover settles the rest.
-Every changed input must match a pattern of ``n1_changed`` in
+Every changed input must match a pattern of ``eco_changed`` in
 ``flow/<level>/n1_eco.tcl``, or the generator fails. It then copies the
 changed inputs' cones from N1's netlist back to registers, ports, the cut
 nets (the quad's ``fill[*]``) and nets of the start that compute the same
@@ -29,7 +29,7 @@ N0's final netlist, because some start nets carry another function than
 their synthesized name after the start's repairs. The cones go into
 ``build/n1/<level>/n1.patch.tcl``, a generated file.
 
-``flow/lib/n1_eco.tcl`` reads the start, adds the quad's new pins, applies
+``flow/lib/function_eco.tcl`` (with ``ECO_NAME=n1``) reads the start, adds the quad's new pins, applies
 the patch (new cells and nets are named ``n1_*``, new registers keep N1's
 names and become SDFH flops), sweeps the N0 logic that then drives nothing,
 places new registers beside their clock reference and gates at the centre

@@ -66,3 +66,13 @@ Not run: the other eleven runs of the locked bench in the project's simulator at
 gate level, which sign-off's gate simulation passes on both netlists, and the
 seven runs of the register at gate level in either simulator (sign-off's gate
 simulation runs the design description's twelve runs only).
+
+Run again on sign-off 1.6d
+--------------------------
+
+On 2026-12-23 the sign-off command was version 1.6d. ``signoff run
+signoff/margay_rxa_n1.toml --only gatesim`` on N1's netlists, rebuilt from
+commit 29cad91 and equal to release 1.3's, gave the same result: 22 of 24
+items passed, and ``synth/test=config`` and ``final/test=config`` failed from
+all four starts at 1,006.5 ns with the same message. The row stays, and N2,
+whose top netlists are N1's, has a row of its own for the same cell.
