@@ -94,7 +94,26 @@
  
 --- a/tb/rxa_tb_env.sv
 +++ b/tb/rxa_tb_env.sv
-@@ -3070,6 +3070,216 @@
+@@ -149,6 +149,10 @@
+     longint flit_out [$];
+     link_fill fill;
+ 
++    // flits of link 0 seen while a voted match is checked
++    bit vote_watch;
++    int vote_flits;
++
+     function longint now_fs();
+       return longint'($realtime * 1000.0);
+     endfunction
+@@ -171,6 +175,7 @@
+       int latency;
+       longint last_cycle;
+       flit = board.deliver(beat0_link, beat0_data, pins.flit_data);
++      if (vote_watch && beat0_link == 0 && flit != null) vote_flits++;
+       if (flit == null) begin
+         fail(board.message);
+         return;
+@@ -3070,6 +3075,265 @@
        check_events();
      endtask
  
@@ -308,28 +327,79 @@
 +      ts_after_flush(541, 0);
 +    endtask
 +
++    // Plant a TS1 match in the given link lanes and word of one flit of link 0. With after_skp
++    // set the flit is the first after a regular SKP set, otherwise the next regular set
++    // follows four flits later. Every flit must leave whole, and a flush is allowed.
++    task ts_vote_case(int bifurcation, int link_lanes [$], int word, bit after_skp);
++      int serial;
++      int flushes;
++      phase($sformatf("bifurcation %0d, TS1 match on link lanes %p, word %0d, after a SKP set %0d",
++                      bifurcation, link_lanes, word, after_skp));
++      regs.rx_cfg = 32'h0000_0804;
++      randomize_lanes(0, 63);
++      bring_up(bifurcation, 4'h0, 4'b0001, 4);
++      sources[0].skp_min = 8;
++      sources[0].skp_max = 24;
++      wait_cycles(200);
++
++      // plan the match and the regular set around it
++      serial = sources[0].serial + 20;
++      sources[0].next_skp_serial = after_skp ? serial - 1 : serial + 4;
++      sources[0].next_skp_words = 4;
++      sources[0].false_os_lanes = link_lanes;
++      sources[0].false_os_word = word;
++      sources[0].false_os_serial = serial;
++      sources[0].false_os_value = {$urandom, 16'($urandom), TS1_SYMBOL, TS1_SYMBOL};
++      steady = '0;
++      board.boards[0].required_epoch = board.boards[0].epoch + 1;
++      flushes = flush_count[0];
++      vote_flits = 0;
++      vote_watch = 1'b1;
++      while (sources[0].serial <= serial) wait_cycles(1);
++      wait_cycles(400);
++      vote_watch = 1'b0;
++      $display("ts_vote: %0d whole flits and %0d flushes of link 0 in 400 cycles after flit %0d",
++               vote_flits, flush_count[0] - flushes, serial);
++      if (vote_flits == 0 && flush_count[0] == flushes) fail("link 0 delivered no flit and was not flushed after the match");
++
++      // recover and drain as the other runs do
++      if (pins.st_flit_lock[0] !== 1'b1 || flush_count[0] != flushes) recover(0);
++      wait_cycles(100);
++      drain(4'b0001, 300);
++    endtask
++
++    // Three or four lanes of a quad carrying a match at the same word win the quad vote
++    task run_ts_vote();
++      ts_vote_case(4, '{0, 1, 3}, 3, 1'b0);
++      ts_vote_case(4, '{0, 1, 2, 3}, 3, 1'b0);
++      ts_vote_case(4, '{0, 1, 3}, 0, 1'b1);
++      ts_vote_case(0, '{4, 5, 7}, 1, 1'b0);
++    endtask
++
      function new(virtual rxa_tb_if vif, virtual rxa_tb_watch_if pins, string test_name);
        this.vif = vif;
        this.pins = pins;
-@@ -3146,6 +3356,9 @@
+@@ -3146,6 +3410,10 @@
          "skip_parked": run_skip_parked();
          "skip_resets": run_skip_resets();
          "skip_lanes": run_skip_lanes();
 +        "short_reset": run_short_reset();
 +        "ts_data": run_ts_data();
 +        "ts_boundary": run_ts_boundary();
++        "ts_vote": run_ts_vote();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -27,6 +27,9 @@
+@@ -27,6 +27,10 @@
    "+test=skip_parked"
    "+test=skip_resets"
    "+test=skip_lanes"
 +  "+test=short_reset"
 +  "+test=ts_data"
 +  "+test=ts_boundary"
++  "+test=ts_vote"
  )
  if [ $# -gt 0 ]; then
    runs=("$@")

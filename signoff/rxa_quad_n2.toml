@@ -47,7 +47,8 @@ files = ["build/n2/source/rtl/top/rxa_cfg_parser.v", "build/n2/source/rtl/top/rx
          "build/n2/source/tb/rxa_tb_watch_if.sv", "build/n2/source/tb/rxa_tb_checker.sv",
          "build/n2/source/tb/margay_rxa_tb.sv"]
 plusargs = ["+test=skip_low", "+test=skip_high", "+test=skip_range", "+test=skip_stream", "+test=skip_parked", "+test=skip_resets",
-            "+test=skip_lanes", "+test=short_reset", "+test=ts_data", "+test=ts_boundary"]
+            "+test=skip_lanes", "+test=short_reset", "+test=ts_data", "+test=ts_boundary",
+            "+test=ts_vote"]
 
 [[mode]]
 name = "func"

@@ -1,11 +1,12 @@
-# Quad N2 change: receive reset after the core side, and flit boundaries after training sets
+# Quad N2 change: receive reset after the core side, and training sets only in their group
 
 # Registers whose inputs the change rebuilds: the receive reset synchronizer,
 # whose asynchronous input takes the core reset as well, and each lane's
-# boundary tag and the flag of the word before it. Each lane gains the flag
-# that marks a training group.
+# ordered-set and boundary tags and the flag of the word before them. Each
+# lane gains the flag that marks a training group.
 set eco_changed {
     u_reset.u_rx_reset.rst_stage*
+    g_lane[[]*[]].u_rx.wr_os*
     g_lane[[]*[]].u_rx.wr_boundary*
     g_lane[[]*[]].u_rx.follows_os*
     g_lane[[]*[]].u_rx.in_training*
@@ -36,5 +37,5 @@ set eco_start_counts {special 2 rules 1}
 # Paths of the change to report
 set eco_paths {
     {get_cells u_reset.u_core_reset.rst_stage2*} {get_cells u_reset.u_rx_reset.rst_stage*}
-    {get_cells g_lane*.u_rx.aligned_word*} {get_cells {g_lane*.u_rx.wr_boundary* g_lane*.u_rx.follows_os* g_lane*.u_rx.in_training*}}
+    {get_cells g_lane*.u_rx.aligned_word*} {get_cells {g_lane*.u_rx.wr_os* g_lane*.u_rx.wr_boundary* g_lane*.u_rx.follows_os* g_lane*.u_rx.in_training*}}
 }

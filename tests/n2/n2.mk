@@ -1,7 +1,7 @@
 # N2 bench runs and the faults that they catch
 
 # The N2 bench is N1's copy of the locked bench with eco/n2-bench.patch, as make n2-source
-# builds it. Its three fault runs follow the nineteen runs of N1's bench.
+# builds it. Its four fault runs follow the nineteen runs of N1's bench.
 N2_BENCH_DIR   ?= $(N2_DIR)/bench
 N2_FAULTS_DIR  ?= $(N2_DIR)/faults
 N2_FAULTS_JOBS ?= 6

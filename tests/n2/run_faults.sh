@@ -10,7 +10,7 @@ n2_source=${N2_SOURCE:-build/n2/source}
 out=${FAULTS_DIR:-build/n2/faults}
 jobs=${FAULTS_JOBS:-6}
 runs=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(short_reset ts_data ts_boundary)
+[ ${#runs[@]} -gt 0 ] || runs=(short_reset ts_data ts_boundary ts_vote)
 
 say() { echo "n2-faults: $*"; }
 
