@@ -442,7 +442,8 @@ Faults found after release 1.3
 ------------------------------
 
 Two faults of the RTL of every revision up to N1 were shown with failing
-cases after release 1.3 and are mended in N2. Both were faults against the
+cases after release 1.3 and are mended in N2. F3 came from a probe of the
+first mend of F2. Both were faults against the
 plan as written: the plan claimed that the receive settings change only while
 their domain is in reset, and that a false park fails flit lock at the next
 real boundary.
@@ -475,7 +476,18 @@ real boundary.
        word starts a flit, and the link is released out of step: flits mix
        one lane's words from other stream positions with flit lock held.
      - serious
-     - A two-byte training-set match counts toward the boundary tag only
-       inside a training group (plan, section Classifier and tags).
+     - The ``os`` tag takes a two-byte training-set match only inside a
+       training group (plan, section Classifier and tags).
      - Bench runs ``test=ts_data`` and ``test=ts_boundary``, failing on
        N1's RTL and passing on N2's (runs/n2-faults.rst).
+   * - F3
+     - An x4 link whose flit words match a training-set symbol on three or
+       four lanes of its quad at the same word: the quad vote removes the
+       word. N1 lets every flit up to the next SKP set out one word off when
+       the word starts a flit after a SKP set, and a first mend of F2 that
+       changed only the boundary tag did so at any word.
+     - serious
+     - The same fix as F2: such a word is data in the FIFO, so the vote
+       never removes it.
+     - Bench run ``test=ts_vote``, failing on N1's RTL and on the first
+       mend's and passing on N2's (runs/n2-faults.rst).

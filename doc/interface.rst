@@ -237,13 +237,16 @@ The far end sends, on every lane of a link at the same word position:
 - in L0, flits back to back, with a SKP ordered set between two flits at most
   every 64 flits: one to eight SKP words followed by one SKP end word.
 
-The first word after an ordered-set word that is not an ordered-set word
-itself is a flit boundary: it carries the first bytes of a flit. For this
-rule a training-set word counts only inside a training group, that is,
-directly after an EIEOS or after another training-set word of the group.
-Flit data can hold a word whose bytes 0 and 1 match a training-set symbol.
-Such a word never makes the next word a boundary, and it is the boundary
-itself when it is the first word of a flit.
+The first data word after any ordered-set word is a flit boundary: it carries
+the first bytes of a flit.
+
+For flit framing, that is, for flit boundaries and for the ordered-set words
+that are removed from a link's stream, a training-set word counts only inside
+a training group, directly after an EIEOS or after another training-set word
+of the group. Flit data can hold a word whose bytes 0 and 1 match a
+training-set symbol. Such a word stays flit data: it is never removed, it
+never makes the next word a boundary, and it is the boundary itself when it is
+the first word of a flit. ``st_os_type`` still shows it as a training set.
 
 Word lock
 ---------
@@ -1059,5 +1062,12 @@ from N1. Every earlier revision, A0 to N1, differs in two cases.
        is the first of its flit, the boundary moves one word later. The lane
        can park out of step with its link, whose flits then mix words of
        different stream positions until a lane error flushes the link.
-     - the boundary stays on the first word of the flit (Ordered sets and
-       lane framing)
+     - the word is flit data and the boundary stays on the first word of the
+       flit (Ordered sets and lane framing)
+   * - such a word on three or four lanes of a quad at the same word
+       position of a streaming link
+     - the quad vote removes it as an ordered-set word. The link is flushed,
+       except at x4 when the word is the first of a flit after a SKP set:
+       then every flit up to the next SKP set leaves one word off, with flit
+       lock held.
+     - the words are flit data, and every flit leaves whole

@@ -165,12 +165,14 @@ a second one whether it was an EIEOS or a training set of the group that
 follows it. The type of the last ordered set is kept for ``q2t_os_type``.
 
 A training set is recognised by two bytes, so about one data word in 32,768
-(two patterns of 16 bits) is tagged ``os``. Such a match ends an ordered set
-only inside a training group, so a data word that matches makes no boundary
-behind it, and a first flit word that matches keeps its own ``boundary`` tag.
-A lane in discard, which parks on its own tag without the quad vote, therefore
-parks only at the first word of a flit. After release the quad vote keeps the
-word's ``os`` tag out of every decision.
+(two patterns of 16 bits) matches one. The ``os`` tag takes such a match only
+inside a training group, which the second flop tracks. A data word that
+matches is therefore written as data: it makes no boundary behind it, a first
+flit word that matches keeps its own ``boundary`` tag, and the quad vote can't
+remove it even when three lanes of a quad match at the same word. A lane in
+discard, which parks on its own tag without the quad vote, parks only at the
+first word of a flit. The type kept for ``q2t_os_type`` follows the two-byte
+rule of the interface specification.
 
 Lane FIFO
 ~~~~~~~~~
@@ -2072,8 +2074,8 @@ Revision N2
 N2 is N1 with two mends in the quad (the interface specification, section
 Revision N2). The receive reset synchronizer takes the quad's core reset at
 its asynchronous input beside ``rst_n`` and the soft reset (Resets), and each
-lane's classifier counts a two-byte training-set match toward its flit
-boundary only inside a training group (Classifier and tags). The top's RTL,
+lane's classifier tags a two-byte training-set match as an ordered set only
+inside a training group (Classifier and tags). The top's RTL,
 netlist and layout are N1's. ``make n2`` builds N2 from N1 into
 ``build/n2``.
 
@@ -2086,7 +2088,7 @@ netlist and layout are N1's. ``make n2`` builds N2 from N1 into
    * - function
      - N0's with ``SKIP_CFG``
      - N1's, with the receive domains released after the quad's core side
-       and the boundary rule of the interface specification
+       and the framing rule of the interface specification
    * - quad
      - ECO stage on N0's routed quad
      - the same ECO stage on N1's routed quad with its fillers taken out,
@@ -2104,8 +2106,8 @@ netlist and layout are N1's. ``make n2`` builds N2 from N1 into
 
 N1's netlist holds each lane's ordered-set compares only merged into its
 ``os`` tag and type code, so the stage builds the compares that the new
-boundary logic needs again from the aligned word's flops. That is most of the
+tag logic needs again from the aligned word's flops. That is most of the
 added cells, and the goal on cells added is 2% of the placed cells in place of
 N1's 1%. The sign-off's equivalence check proves the ECO netlist against the
-N2 RTL resynthesized, and its frozen check holds the top to N1's routed top
-in every item.
+N2 RTL resynthesized. The top's final netlist and DEF are N1's files, which
+the release hashes show.

@@ -830,6 +830,28 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 39,751
      - ``n1-eco.rst``, ``release-1.3.rst``
+   * - 09:20 (12-23)
+     - quad
+     - N2 ECO on N1's routed quad, first mend of the boundary tag
+     - 150.0 x 43.74
+     - +79.4
+     - 0
+     - +12.3
+     -
+     - 0
+     - 3,445
+     - ``n2-eco.rst``, ``n2-faults.rst``
+   * - 09:57 (12-23)
+     - quad
+     - N2 ECO on N1's routed quad, as committed
+     - 150.0 x 43.74
+     - +79.4
+     - 0
+     - +12.3
+     -
+     - 0
+     - 3,446
+     - ``n2-eco.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -871,6 +893,12 @@ supply nets. ``rxa_quad_n1-route.png`` and ``margay_rxa_n1-routed.png`` are
 drawn by ``make n1-pictures`` from the final DEF; drawn again from a build
 whose final netlists and DEF equal the release 1.3 run's, they are the same
 files byte for byte.
+
+The rows marked 12-23 are N2's ECO stage on N1's routed quad without its
+fillers, with the stage's own figures on the extracted final wires. The first
+built a mend of the boundary tag alone, which a probe then showed to let wrong
+flits out (``n2-faults.rst``). N2's top is N1's routed top. ``rxa_quad_n2-route.png``
+is drawn by ``make n2-pictures`` from the final DEF of the 09:57 build.
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)

@@ -3,9 +3,9 @@ N2 quad ECO
 
 N2 mends two faults of the quad (runs/n2-faults.rst) by one scripted ECO
 stage on N1's routed quad. The top is N1's routed top, unchanged. The
-figures below are the stage's own reports and a sign-off run of the quad
-alone, both on the build of 09:20 on 2026-12-23 from the sources of commit
-06820a9 (``make n2 THREADS=8``).
+figures below are the stage's own reports on the build of 09:57 on
+2026-12-23 (``make n2 THREADS=8``), with the RTL of the committed
+``eco/n2-rtl.patch``.
 
 Method
 ------
@@ -21,7 +21,10 @@ stitched into the ``rx_clk`` chain just ahead of it.
 The first attempt stopped in the stage: the patterns that name each lane's
 clock reference were written for the generator's ``fnmatch`` (``[[]``),
 which Tcl's ``string match`` reads otherwise. The settings now use ``?`` for
-the brackets.
+the brackets. The second, at 09:20, built the first mend of the boundary tag
+(274 cells added, runs/n2-faults.rst), which a probe showed to be wrong. The
+third, on the RTL as committed, also changes each lane's ``wr_os`` tag, which
+the generator found and the settings then listed.
 
 Results
 -------
@@ -32,17 +35,17 @@ Results
    * - figure
      - quad
    * - changed inputs found
-     - 18: both reset pins of the receive synchronizer, and in each lane
-       ``wr_boundary``, ``follows_os`` and the new ``in_training`` (D and
-       clock)
+     - 22: both reset pins of the receive synchronizer, and in each lane
+       ``wr_os``, ``wr_boundary``, ``follows_os`` and the new
+       ``in_training`` (D and clock)
    * - cells added (share of N1's placed cells)
-     - 274 (1.36% of 20,125)
+     - 289 (1.44% of 20,125)
    * - of them registers, cone gates, repair cells
-     - 4, 241, 29
+     - 4, 256, 29
    * - N1 cells removed, resized, moved
      - 12, 0, 0
-   * - nets rerouted (stage, sign-off)
-     - 724, 787
+   * - nets rerouted (stage)
+     - 750
    * - routing violations, before and after fillers
      - 0, 0
    * - scan chains of the new flops
@@ -50,13 +53,12 @@ Results
 
 N1's netlist holds each lane's ordered-set compares only merged into its
 ``os`` tag and type code, so no net of the start computes "a full-word
-ordered set" or "an EIEOS" alone. The generator found 10,598 nets of N2's
-netlist in the start, but the new flags need those two functions, and most of
-the cone gates rebuild them from the aligned word's flops, about 60 a lane.
-Writing the boundary logic on the ``os`` tag and the type code instead
-(``ends_os = is_os & ~(is_ts & ~in_training)``) gave 220 cone gates in a
-trial synthesis, because the new netlist does not keep those nets either, so
-the plainer RTL was kept.
+ordered set" or "an EIEOS" alone. The generator found 10,553 nets of N2's
+netlist in the start, but the new tags need those two functions, and most of
+the cone gates rebuild them from the aligned word's flops, about 64 a lane.
+For the first mend, writing the logic on the old ``os`` tag and the type code
+instead gave 220 cone gates against 241 in a trial synthesis, because the new
+netlist does not keep those nets either, so the plainer RTL was kept.
 
 New paths, setup at SS on the extracted final wires:
 
@@ -67,10 +69,10 @@ New paths, setup at SS on the extracted final wires:
      - worst slack (ps)
    * - ``u_reset.u_core_reset.rst_stage2`` to the receive synchronizer's
        reset pins
-     - 810.1 (bounded at 1.0 ns, no hold check)
-   * - ``aligned_word`` to ``wr_boundary``, ``follows_os`` and
+     - 809.8 (bounded at 1.0 ns, no hold check)
+   * - ``aligned_word`` to ``wr_os``, ``wr_boundary``, ``follows_os`` and
        ``in_training``
-     - 180.7
+     - 137.5
 
 Level figures, N1 start against N2:
 
@@ -88,10 +90,10 @@ Level figures, N1 start against N2:
      - 12.3 ps
    * - cells R, L, SL
      - 18,586, 1,220, 315
-     - 18,774, 1,260, 349
+     - 18,805, 1,238, 355
    * - ``rx_clk`` at SS: registers, skew
      - 2,486, 27.4 ps
-     - 2,490, 27.4 ps
+     - 2,490, 27.5 ps
    * - sign-off setup and hold (SS, FF)
      - +92.8 ps, +12.4 ps
      - +88.2 ps, +12.35 ps
