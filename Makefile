@@ -625,7 +625,7 @@ N0_FILES       = $(foreach level,$(N0_BUILD)/$(QUAD) $(N0_BUILD)/$(TOP),$(level)
 N1_FILES       = $(foreach level,$(N1_BUILD)/$(QUAD) $(N1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N2_FILES       = $(foreach level,$(N2_BUILD)/$(QUAD) $(N2_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
-release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1
+release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2
 
 release-check-a0:
 	sha256sum --check $(RELEASE_HASHES)

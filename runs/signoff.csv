@@ -86,6 +86,24 @@ margay_rxa_n1,setup_slack_ns,0.027622
 margay_rxa_n1,synth_cells,32973
 margay_rxa_n1,timed_endpoints,49041
 margay_rxa_n1,wire_length_um,935897
+margay_rxa_n2,bench_flit_bytes_per_cycle,128
+margay_rxa_n2,bench_latency_cycles,21
+margay_rxa_n2,bench_respin_backlog_words,22
+margay_rxa_n2,bench_respin_latency_cycles,20
+margay_rxa_n2,bench_respin_threshold_latency_cycles,19
+margay_rxa_n2,cell_area_um2,9560.44
+margay_rxa_n2,core_area_um2,80247.2
+margay_rxa_n2,die_area_um2,81920
+margay_rxa_n2,excepted_endpoints,22
+margay_rxa_n2,exceptions,7
+margay_rxa_n2,hold_slack_ns,0.012223
+margay_rxa_n2,max_delays_ns,1.8
+margay_rxa_n2,period_ns,1
+margay_rxa_n2,power_mw,116.048
+margay_rxa_n2,setup_slack_ns,0.027622
+margay_rxa_n2,synth_cells,32973
+margay_rxa_n2,timed_endpoints,49041
+margay_rxa_n2,wire_length_um,935897
 rxa_quad,bench_flit_bytes_per_cycle,128
 rxa_quad,bench_latency_cycles,21
 rxa_quad,cell_area_um2,2439.57
@@ -173,3 +191,21 @@ rxa_quad_n1,setup_slack_ns,0.092769
 rxa_quad_n1,synth_cells,16758
 rxa_quad_n1,timed_endpoints,13497
 rxa_quad_n1,wire_length_um,105454
+rxa_quad_n2,bench_flit_bytes_per_cycle,128
+rxa_quad_n2,bench_latency_cycles,21
+rxa_quad_n2,bench_respin_backlog_words,22
+rxa_quad_n2,bench_respin_latency_cycles,20
+rxa_quad_n2,bench_respin_threshold_latency_cycles,19
+rxa_quad_n2,cell_area_um2,2469.12
+rxa_quad_n2,core_area_um2,6145.44
+rxa_quad_n2,die_area_um2,6561
+rxa_quad_n2,excepted_endpoints,2030
+rxa_quad_n2,exceptions,28
+rxa_quad_n2,hold_slack_ns,0.011524
+rxa_quad_n2,max_delays_ns,1
+rxa_quad_n2,period_ns,1
+rxa_quad_n2,power_mw,13.4505
+rxa_quad_n2,setup_slack_ns,0.08759
+rxa_quad_n2,synth_cells,16804
+rxa_quad_n2,timed_endpoints,13513
+rxa_quad_n2,wire_length_um,108316
