@@ -563,3 +563,43 @@ The power and IR figures are estimates, because they count each register
 file at the specification's 1.5 mW. The N1 top is taken at the bump
 alignment that reads the largest drop with the quads' current, 20 um in x
 and y, where N0 was signed off at 20 um in y.
+
+Revision N2 is N1 with two mends in the quads and nothing else that software
+or the chip can see in normal operation (Margay-RXA interface, Revision N2).
+After a ``rst_n`` pulse of any width, every receive domain now runs on the
+reset values of ``RX_CFG`` and ``POLARITY``, so you need not hold ``rst_n``
+across a ``core_clk`` edge. A flit word that happens to match a training-set
+symbol in bytes 0 and 1 is now always flit data, so it can no longer make a
+lane park out of step after a flush, or be removed by the quad vote. Both
+faults are in A0, B1, C0, N0 and N1 (releases 1.0 to 1.3). Firmware for N1
+runs unchanged on N2, and the ``ID`` register reads the same.
+
+N2 was made from N1's routed quad by an ECO stage that moved no N1 cell. The
+top's netlist, DEF and wires are N1's, so what you place is N1's, and N1's
+abstract, supply contract, port budgets and SDC stand. Take N2's GDS, with the
+N2 quads merged in, its netlists, SPEF and Liberty from ``build/handoff/N2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N1 (release 1.3)
+     - N2 (release 1.4)
+   * - workload power of the block
+     - 115.8 mW
+     - 116.0 mW (goal at most 117.0 mW)
+   * - static IR drop in the top, worst alignment of the bumps
+     - 1.27% (VDD)
+     - 1.28%
+   * - static IR drop in a quad
+     - 0.82% (VDD)
+     - 0.83%
+   * - setup slack at SS, top and quad
+     - +27.6 ps and +92.8 ps
+     - +27.6 ps and +87.6 ps
+   * - hold slack at FF, top and quad
+     - +12.2 ps and +12.4 ps
+     - +12.2 ps and +11.5 ps
+
+The power and IR figures are estimates, for the same reason as N1's, at the
+same bump alignment.
