@@ -113,5 +113,52 @@ open on their row ``b1_spare_cells``. N2's:
    * - gate simulation of both top netlists over the N2 quads' RTL
      - 5 of 5 starts passed on each
 
-Not run in this run: DRC beyond the sign-off command's sample of windows, and
-the proofs' planted inputs on N2's sources.
+DRC seeds
+~~~~~~~~~
+
+Each N2 level ran the DRC check twice more, with ``--only drc --seed 2`` and
+``--seed 3`` and an output folder of its own, on this run's build (quad
+about 4 minutes, top about 23 minutes each). The report names no window it
+drew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - violations
+     - markers in rules that stock blocks break
+   * - ``rxa_quad_n2``
+     - release 1.4 run
+     - 36 of 75
+     - 0
+     - 14,373
+   * - ``rxa_quad_n2``
+     - seed 2
+     - 36 of 75
+     - 0
+     - 14,061
+   * - ``rxa_quad_n2``
+     - seed 3
+     - 36 of 75
+     - 0
+     - 14,584
+   * - ``margay_rxa_n2``
+     - release 1.4 run
+     - 167 of 832
+     - 0
+     - 195,965
+   * - ``margay_rxa_n2``
+     - seed 2
+     - 167 of 832
+     - 0
+     - 200,374
+   * - ``margay_rxa_n2``
+     - seed 3
+     - 167 of 832
+     - 0
+     - 197,025
+
+Not run: DRC beyond these samples of windows, and the proofs' planted inputs
+on N2's sources.
