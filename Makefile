@@ -873,6 +873,7 @@ include eco/c0-equiv.mk
 include flow/n0.mk
 include eco/n1.mk
 include eco/n2.mk
+include eco/c1.mk
 include flow/n1.mk
 include flow/n2.mk
 include flow/n1-checks.mk

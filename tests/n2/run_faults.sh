@@ -1,32 +1,36 @@
 #!/usr/bin/env bash
-# N2 fault runs on N1 and N2 RTL
+# Runs of the two N2 faults on the RTL without the mends and with them
 
 set -u
 cd "$(dirname "$0")/../.."
 started=$(date +%s)
 
-n1_source=${N1_SOURCE:-build/n1/source}
-n2_source=${N2_SOURCE:-build/n2/source}
+# OLD is a revision without the mends (N1 or C0), NEW the same with them (N2 or C1)
+old_source=${OLD_SOURCE:-build/n1/source}
+new_source=${NEW_SOURCE:-build/n2/source}
+old=${OLD_NAME:-N1}
+new=${NEW_NAME:-N2}
+tag=${FAULTS_TAG:-n2-faults}
 out=${FAULTS_DIR:-build/n2/faults}
 jobs=${FAULTS_JOBS:-6}
 runs=("$@")
 [ ${#runs[@]} -gt 0 ] || runs=(short_reset ts_data ts_boundary ts_vote)
 
-say() { echo "n2-faults: $*"; }
+say() { echo "$tag: $*"; }
 
-if ! grep -q '"ts_boundary"' "$n2_source/tb/rxa_tb_env.sv" 2>/dev/null; then
-  say "$n2_source holds no N2 bench (run make n2-source with eco/n2-bench.patch present)"
-  echo "n2-faults: cannot run"
+if ! grep -q '"ts_boundary"' "$new_source/tb/rxa_tb_env.sv" 2>/dev/null; then
+  say "$new_source holds no bench with the fault runs"
+  echo "$tag: cannot run"
   exit 1
 fi
 rm -rf "$out"
-mkdir -p "$out/n1" "$out/n2"
+mkdir -p "$out/old" "$out/new"
 
-# both copies take N2's bench, so only the RTL differs
-cp -R "$n1_source/rtl" "$out/n1/"
-cp -R "$n2_source/rtl" "$out/n2/"
-for copy in n1 n2; do
-  cp -R "$n2_source/model" "$n2_source/tb" "$out/$copy/"
+# both copies take the new revision's bench, so only the RTL differs
+cp -R "$old_source/rtl" "$out/old/"
+cp -R "$new_source/rtl" "$out/new/"
+for copy in old new; do
+  cp -R "$new_source/model" "$new_source/tb" "$out/$copy/"
 done
 
 # build one copy of the bench with Verilator, as the sign-off runs it
@@ -44,11 +48,11 @@ build() {
     -f "$work/bench.f" > "$work/build.log" 2>&1
 }
 
-for copy in n1 n2; do
-  say "building the bench on $copy RTL"
+for copy in old new; do
+  say "building the bench on the $copy RTL"
   if ! build "$out/$copy"; then
     grep -m 10 '%Error' "$out/$copy/build.log"
-    echo "n2-faults: cannot run, the bench on $copy RTL did not build"
+    echo "$tag: cannot run, the bench on the $copy RTL did not build"
     exit 1
   fi
 done
@@ -68,11 +72,11 @@ run_one() {
   fi
 }
 
-# The N1 runs are repeated with the RTL assertions off, to show that the bench's own
-# checks catch each fault.
+# The runs without the mends are repeated with the RTL assertions off, to show that the
+# bench's own checks catch each fault.
 say "running ${runs[*]}"
 for test in "${runs[@]}"; do
-  for job in "n1 " "n1 -noassert +verilator+noassert" "n2 "; do
+  for job in "old " "old -noassert +verilator+noassert" "new "; do
     set -- $job
     ( run_one "$out/$1" "$test" "${2:-}" ${3:-} ) &
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
@@ -80,25 +84,25 @@ for test in "${runs[@]}"; do
 done
 wait
 
-# judge: each run fails on N1 RTL, with and without assertions, and passes on N2 RTL
+# judge: each run fails without the mends, with and without assertions, and passes with them
 missed=0
-printf '%-14s %-16s %-16s %-16s\n' run "N1 RTL" "N1 RTL, no SVA" "N2 RTL"
+printf '%-14s %-16s %-16s %-16s\n' run "$old RTL" "$old RTL, no SVA" "$new RTL"
 for test in "${runs[@]}"; do
-  read -r n1 n1_time n1_line < "$out/n1/$test.verdict"
-  read -r bare bare_time bare_line < "$out/n1/$test-noassert.verdict"
-  read -r n2 n2_time n2_line < "$out/n2/$test.verdict"
-  printf '%-14s %-16s %-16s %-16s\n' "$test" "$n1 ($n1_time s)" "$bare ($bare_time s)" "$n2 ($n2_time s)"
-  [ "$n1" = fail ] && echo "    N1 RTL: $n1_line"
-  [ "$bare" = fail ] && echo "    N1 RTL, no SVA: $bare_line"
-  [ "$n2" = fail ] && echo "    N2 RTL: $n2_line"
-  if [ "$n1" != fail ] || [ "$bare" != fail ]; then
-    say "$test passes on N1 RTL, the fault is not caught"
+  read -r old_verdict old_time old_line < "$out/old/$test.verdict"
+  read -r bare bare_time bare_line < "$out/old/$test-noassert.verdict"
+  read -r new_verdict new_time new_line < "$out/new/$test.verdict"
+  printf '%-14s %-16s %-16s %-16s\n' "$test" "$old_verdict ($old_time s)" "$bare ($bare_time s)" "$new_verdict ($new_time s)"
+  [ "$old_verdict" = fail ] && echo "    $old RTL: $old_line"
+  [ "$bare" = fail ] && echo "    $old RTL, no SVA: $bare_line"
+  [ "$new_verdict" = fail ] && echo "    $new RTL: $new_line"
+  if [ "$old_verdict" != fail ] || [ "$bare" != fail ]; then
+    say "$test passes on $old RTL, the fault is not caught"
     missed=$((missed + 1))
   fi
-  if [ "$n2" != pass ]; then
-    say "$test fails on N2 RTL"
+  if [ "$new_verdict" != pass ]; then
+    say "$test fails on $new RTL"
     missed=$((missed + 1))
   fi
 done
-echo "n2-faults: ${#runs[@]} runs, $missed expectations not met ($(( $(date +%s) - started )) s), logs in $out"
+echo "$tag: ${#runs[@]} runs, $missed expectations not met ($(( $(date +%s) - started )) s), logs in $out"
 [ "$missed" -eq 0 ]
