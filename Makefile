@@ -876,6 +876,7 @@ include eco/n2.mk
 include eco/c1.mk
 include flow/n1.mk
 include flow/n2.mk
+include flow/c1.mk
 include flow/n1-checks.mk
 include flow/n2-checks.mk
 include tests/lockstep/lockstep.mk
