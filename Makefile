@@ -473,18 +473,17 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(QUAD_DIR)/final.gds $(QUAD_DIR)/vie
 
 # Sign-off of every level and revision
 #
-# Builds A0, B1, C0, N0 and N1 of both levels to GDS and views. A0 and B1 were
-# signed off in release 1.0, C0 in release 1.1 and N0 in release 1.2, and their
-# sign-off stands while their final netlists and DEF are those of their release
-# (runs/release-1.0.sha256, runs/release-1.1.sha256 and
-# runs/release-1.2.sha256); where one differs, the configurations of that
-# release run again. Then the sign-off command runs on N1: each quad first,
-# then the top on that quad's views, whose levels check reads the quad's run.
-# Then the project's own checks of every revision, A0, B1, C0, N0 and N1,
-# whether or not its configurations ran. Each part runs even when one before it
-# fails, and the target fails if any did. A run that ends open (every miss
-# listed in signoff/pending) counts as run. SIGNOFF_CONFIGS names the
-# configurations to run instead.
+# Builds A0, B1, C0, N0, N1, N2 and C1 of both levels to GDS and views. A0
+# and B1 were signed off in release 1.0, C0 in release 1.1, N0 in release 1.2,
+# N1 in release 1.3 and N2 in release 1.4. Their sign-off stands while their
+# final netlists and DEF are those of their release (runs/release-1.*.sha256);
+# where one differs, the configurations of that release run again. Then the
+# sign-off command runs on C1: the quad first, then the top on that quad's
+# views, whose levels check reads the quad's run. Then the project's own
+# checks of every revision, whether or not its configurations ran. Each part
+# runs even when one before it fails, and the target fails if any did. A run
+# that ends open (every miss listed in signoff/pending) counts as run.
+# SIGNOFF_CONFIGS names the configurations to run instead.
 #
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 # SIGNOFF_RELEASE=--release (or any other word) then runs each configuration again with the
@@ -506,15 +505,17 @@ C0_CONFIGS       := $(QUAD)_c0 $(TOP)_c0
 N0_CONFIGS       := $(QUAD)_n0 $(TOP)_n0
 N1_CONFIGS       := $(QUAD)_n1 $(TOP)_n1
 N2_CONFIGS       := $(QUAD)_n2 $(TOP)_n2
-ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS) $(N1_CONFIGS) $(N2_CONFIGS)
-SIGNOFF_CONFIGS  ?= $(N2_CONFIGS)
+C1_CONFIGS       := $(QUAD)_c1 $(TOP)_c1
+ALL_CONFIGS      := $(RELEASE_CONFIGS) $(C0_CONFIGS) $(N0_CONFIGS) $(N1_CONFIGS) $(N2_CONFIGS) $(C1_CONFIGS)
+SIGNOFF_CONFIGS  ?= $(C1_CONFIGS)
 SIGNOFF_RUNS      = $(SIGNOFF_CONFIGS) $(if $(SIGNOFF_RELEASE),$(addsuffix -release,$(SIGNOFF_CONFIGS)))
-OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-checks-n1 own-checks-n2
+OWN_CHECK_TARGETS := own-checks own-checks-b1 own-checks-c0 own-checks-n0 own-checks-n1 own-checks-n2 own-checks-c1
 RELEASE_HASHES   := runs/release-1.0.sha256
 C0_HASHES        := runs/release-1.1.sha256
 N0_HASHES        := runs/release-1.2.sha256
 N1_HASHES        := runs/release-1.3.sha256
 N2_HASHES        := runs/release-1.4.sha256
+C1_HASHES        := runs/release-1.5.sha256
 
 # Supply feed points of the top under the chip's bump array, at the alignment
 # of the array to the block that gives the largest drop (runs/supply-grid.rst)
@@ -560,6 +561,9 @@ SIGNOFF_ARGS_$(TOP)_n1  = -D n0=$(N0_BUILD)/$(TOP) -D quad=$(N1_BUILD)/$(QUAD) -
 SIGNOFF_ARGS_$(QUAD)_n2 = -D start=$(N2_START_DIR) -D quad=$(N2_BUILD)/$(QUAD)
 SIGNOFF_ARGS_$(TOP)_n2  = -D quad=$(N2_BUILD)/$(QUAD) -D quad_views=$(N2_BUILD)/$(QUAD)/views \
                            -D top=$(N2_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_n2
+SIGNOFF_ARGS_$(QUAD)_c1 = -D start=$(C1_START_DIR) -D quad=$(C1_BUILD)/$(QUAD)
+SIGNOFF_ARGS_$(TOP)_c1  = -D a0=$(TOP_DIR) -D quad=$(C1_BUILD)/$(QUAD) -D quad_views=$(C1_BUILD)/$(QUAD)/views \
+                           -D top=$(C1_BUILD)/$(TOP) -D quad_report=$(SIGNOFF_OUT)/$(QUAD)_c1
 
 # Print each run's verdict, and fail if a run failed
 define signoff_verdicts
@@ -573,7 +577,7 @@ exit $$status
 endef
 
 .PHONY: signoff signoff-release signoff-verdicts
-signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml \
+signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 c1 signoff/$(TOP).bumps.toml signoff/$(TOP)_n0.bumps.toml \
          signoff/$(TOP)_n1.bumps.toml $(MACRO_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
@@ -599,6 +603,13 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 signoff/$(TOP).bumps.toml signo
 	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-n1.log; \
 	    configs="$(N1_CONFIGS) $$configs"; \
 	fi; \
+	if $(MAKE) --no-print-directory release-check-n2 > $(SIGNOFF_LOGS)/release-check-n2.log 2>&1; then \
+	    echo "signoff: N2 equals release 1.4, whose sign-off record stands"; \
+	else \
+	    echo "signoff: N2 differs from release 1.4, so it is signed off again"; \
+	    grep -v ': OK$$' $(SIGNOFF_LOGS)/release-check-n2.log; \
+	    configs="$(N2_CONFIGS) $$configs"; \
+	fi; \
 	if $(MAKE) --no-print-directory release-check-a0 > $(SIGNOFF_LOGS)/release-check.log 2>&1; then \
 	    echo "signoff: A0 and B1 equal release 1.0, whose sign-off stands"; \
 	else \
@@ -618,12 +629,14 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 signoff/$(TOP).bumps.toml signo
 # 1.3's. The build of each release's commit from a clean clone wrote its list
 # with make release-hashes or release-hashes-REVISION.
 .PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2 \
-        release-hashes release-hashes-c0 release-hashes-n0 release-hashes-n1 release-hashes-n2 signoff-runs
+        release-check-c1 release-hashes release-hashes-c0 release-hashes-n0 release-hashes-n1 release-hashes-n2 \
+        release-hashes-c1 signoff-runs
 RELEASE_FILES  = $(foreach level,$(QUAD_DIR) $(TOP_DIR) $(B1_QUAD_DIR) $(B1_TOP_DIR),$(level)/final.v $(level)/final.def)
 C0_FILES       = $(foreach level,$(C0_BUILD)/$(QUAD) $(C0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N0_FILES       = $(foreach level,$(N0_BUILD)/$(QUAD) $(N0_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N1_FILES       = $(foreach level,$(N1_BUILD)/$(QUAD) $(N1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 N2_FILES       = $(foreach level,$(N2_BUILD)/$(QUAD) $(N2_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
+C1_FILES       = $(foreach level,$(C1_BUILD)/$(QUAD) $(C1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
 release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2
 
@@ -656,6 +669,12 @@ release-check-n2:
 
 release-hashes-n2: n2
 	sha256sum $(N2_FILES) > $(N2_HASHES)
+
+release-check-c1:
+	sha256sum --check $(C1_HASHES)
+
+release-hashes-c1: c1
+	sha256sum $(C1_FILES) > $(C1_HASHES)
 
 signoff-runs: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOGS)/$(run).status)
 
@@ -704,6 +723,8 @@ $(SIGNOFF_LOGS)/$(TOP)_n1.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
 $(SIGNOFF_LOGS)/$(TOP)_n1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n1.status
 $(SIGNOFF_LOGS)/$(TOP)_n2.status: $(SIGNOFF_LOGS)/$(QUAD)_n2.status
 $(SIGNOFF_LOGS)/$(TOP)_n2-release.status: $(SIGNOFF_LOGS)/$(QUAD)_n2.status
+$(SIGNOFF_LOGS)/$(TOP)_c1.status: $(SIGNOFF_LOGS)/$(QUAD)_c1.status
+$(SIGNOFF_LOGS)/$(TOP)_c1-release.status: $(SIGNOFF_LOGS)/$(QUAD)_c1.status
 ifneq ($(strip $(SIGNOFF_RECORD))$(filter-out 4,$(SIGNOFF_TOP_RUNS)),)
 $(foreach config,$(ALL_CONFIGS),$(eval $(SIGNOFF_LOGS)/$(config)-release.status: $(SIGNOFF_LOGS)/$(config).status))
 endif
@@ -879,18 +900,20 @@ include flow/n2.mk
 include flow/c1.mk
 include flow/n1-checks.mk
 include flow/n2-checks.mk
+include flow/c1-checks.mk
 include tests/lockstep/lockstep.mk
 include tests/mutants/proofs.mk
 include tests/n1/n1.mk
 include tests/n2/n2.mk
 
-# Hand-off views of A0, B1, C0, N0, N1 and N2, each revision into a folder of its own
+# Hand-off views of A0, B1, C0, N0, N1, N2 and C1, each revision into a folder of its own
 include flow/handoff.mk
 
-handoff: quad-handoff top-handoff b1 c0 n0 n1 n2
+handoff: quad-handoff top-handoff b1 c0 n0 n1 n2 c1
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=A0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=B1 HANDOFF_BUILD=$(B1_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C0 HANDOFF_BUILD=$(C0_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N0 HANDOFF_BUILD=$(N0_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N1 HANDOFF_BUILD=$(N1_BUILD)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=N2 HANDOFF_BUILD=$(N2_BUILD)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REV=C1 HANDOFF_BUILD=$(C1_BUILD)

@@ -23,8 +23,8 @@ handoff-views: $(HANDOFF_DIR)/SHA256SUMS
 	@cd $(HANDOFF_DIR) && ls -lh $(notdir $(HANDOFF_VIEWS))
 
 # The final stage writes its DEF, netlist and wires together with the
-# database. N1's and N2's stage rules say so for their own levels.
-$(foreach level,$(filter-out $(N1_BUILD)/% $(N2_BUILD)/%,$(HANDOFF_QUAD) $(HANDOFF_TOP)),$(eval $(level)/final.def $(level)/final.v $(level)/final.spef: $(level)/final.odb ;))
+# database. N1's, N2's and C1's stage rules say so for their own levels.
+$(foreach level,$(filter-out $(N1_BUILD)/% $(N2_BUILD)/% $(C1_BUILD)/%,$(HANDOFF_QUAD) $(HANDOFF_TOP)),$(eval $(level)/final.def $(level)/final.v $(level)/final.spef: $(level)/final.odb ;))
 
 # GDS of both levels, the quads merged into the top
 $(HANDOFF_DIR)/$(QUAD).gds: $(HANDOFF_QUAD)/final.gds flow/lib/handoff_gds.py

@@ -146,7 +146,7 @@ reason = "the tag array is read only at entries that the synchronized write poin
 [[crossing]]
 scheme = "static"
 from = ["u_settings.core_bundle*"]
-reason = "the receive settings change only while the receive domain is held in reset and are loaded as one bundle as it leaves; the assertion settings_static in rxa_quad_settings holds the copy equal to its source while the domain runs. A rst_n pulse that holds no core_clk edge can release the receive domain before the bundle takes its reset values, a fault of this revision that N2 mends"
+reason = "the receive settings change only while the receive domain is held in reset and are loaded as one bundle as it leaves; the assertion settings_static in rxa_quad_settings holds the copy equal to its source while the domain runs. A rst_n pulse that holds no core_clk edge can release the receive domain before the bundle takes its reset values, a fault of this revision that C1 and N2 mend"
 
 # Scan flops, chains and ports are stitched after placement.
 [[inserted]]
