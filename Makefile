@@ -185,7 +185,8 @@ CI_STEPS := design-quad design-top mutants-quad mutants-top coverage-quad covera
             top-synth early-top top-place floorplan-top bench four-state \
             design-c0 mutants-quad-c0 mutants-top-c0 lockstep-c0 equiv-c0 n0-place floorplan-n0 \
             design-n1 mutants-quad-n1 mutants-top-n1 n1-quad floorplan-n1 gate-sim-n1 \
-            design-n2 mutants-quad-n2 n2-faults n2-quad floorplan-n2
+            design-n2 mutants-quad-n2 n2-faults n2-quad floorplan-n2 \
+            design-c1 mutants-quad-c1 c1-faults c1-quad floorplan-c1
 
 .PHONY: ci ci-steps ci-tools quad-views $(addprefix ci-,$(CI_STEPS))
 
@@ -351,6 +352,30 @@ ci-n2-quad: ci-n1-quad ci-design-n2
 ci-floorplan-n2: ci-n2-quad
 	$(call ci_step,floorplan-n2,$(MAKE) --no-print-directory own-pins-held BUILD=$(N2_BUILD) \
 	    PINS_HELD_DEF=$(N1_BUILD)/$(QUAD)/final.def PINS_NEW=)
+
+# C1 sources, bench and the quad's mutants, the runs of the two mended faults
+# on C0's RTL and C1's, and the quad's ECO on C0's routed quad with every C0
+# pin held
+quad_c1_signoff = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(QUAD)_c1.toml
+top_c1_signoff  = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D macro_lib=$(MACRO_LIB) signoff/$(TOP)_c1.toml
+
+ci-design-c1: ci-design-c0 $(MACRO_LIB)
+	$(call ci_step,design-c1,$(MAKE) --no-print-directory c1-source && \
+	    $(quad_c1_signoff) --only lock$(comma)design --out $(CI_OUT)/$(QUAD)_c1 && \
+	    $(top_c1_signoff) --only lock$(comma)design$(comma)bench --out $(CI_OUT)/$(TOP)_c1)
+
+ci-mutants-quad-c1: ci-design-c1
+	$(call ci_step,mutants-quad-c1,$(quad_c1_signoff) --only mutants --out $(CI_OUT)/$(QUAD)_c1-mutants)
+
+ci-c1-faults: ci-design-c1
+	$(call ci_step,c1-faults,$(MAKE) --no-print-directory c1-faults)
+
+ci-c1-quad: ci-design-c1
+	$(call ci_step,c1-quad,$(MAKE) --no-print-directory c1-quad)
+
+ci-floorplan-c1: ci-c1-quad
+	$(call ci_step,floorplan-c1,$(MAKE) --no-print-directory own-pins-held BUILD=$(C1_BUILD) \
+	    PINS_HELD_DEF=$(C0_BUILD)/$(QUAD)/final.def PINS_NEW=)
 
 ci-four-state:
 	$(call ci_step,four-state,BUILD_DIR=$(BUILD)/four_state tools/four_state.sh)
