@@ -442,8 +442,8 @@ Faults found after release 1.3
 ------------------------------
 
 Two faults of the RTL of every revision up to N1 were shown with failing
-cases after release 1.3 and are mended in N2. F3 came from a probe of the
-first mend of F2. Both were faults against the
+cases after release 1.3 and are mended in N2, and in C1 on the switch die.
+F3 came from a probe of the first mend of F2. Both were faults against the
 plan as written: the plan claimed that the receive settings change only while
 their domain is in reset, and that a false park fails flit lock at the next
 real boundary.
@@ -467,9 +467,9 @@ real boundary.
      - serious
      - The receive synchronizer takes the quad's core reset at its
        asynchronous input (plan, section Resets).
-     - Bench run ``test=short_reset``, failing on N1's RTL and passing on
-       N2's (runs/n2-faults.rst), and the sign-off's crossing check of
-       ``rxa_quad_n2``.
+     - Bench run ``test=short_reset``, failing on N1's and C0's RTL and
+       passing on N2's and C1's (runs/n2-faults.rst, runs/c1-eco.rst), and
+       the sign-off's crossing checks of ``rxa_quad_n2`` and ``rxa_quad_c1``.
    * - F2
      - After a flush, a lane whose FIFO holds a flit word with 8'h2D in
        bytes 0 and 1 parks on the word after it, or one word late when that
@@ -479,7 +479,8 @@ real boundary.
      - The ``os`` tag takes a two-byte training-set match only inside a
        training group (plan, section Classifier and tags).
      - Bench runs ``test=ts_data`` and ``test=ts_boundary``, failing on
-       N1's RTL and passing on N2's (runs/n2-faults.rst).
+       N1's and C0's RTL and passing on N2's and C1's (runs/n2-faults.rst,
+       runs/c1-eco.rst).
    * - F3
      - An x4 link whose flit words match a training-set symbol on three or
        four lanes of its quad at the same word: the quad vote removes the
@@ -489,5 +490,6 @@ real boundary.
      - serious
      - The same fix as F2: such a word is data in the FIFO, so the vote
        never removes it.
-     - Bench run ``test=ts_vote``, failing on N1's RTL and on the first
-       mend's and passing on N2's (runs/n2-faults.rst).
+     - Bench run ``test=ts_vote``, failing on N1's and C0's RTL and on the
+       first mend's and passing on N2's and C1's (runs/n2-faults.rst,
+       runs/c1-eco.rst).

@@ -1037,25 +1037,32 @@ the threshold, and neither counts in ``CFG_ERRORS``. The ``ID`` register
 still reads ``32'h4D52_5841``, and software tells N1 from N0 by a read of
 ``SKIP_CFG``, which N1 answers and N0 counts as malformed.
 
-Revision N2
------------
+Revision N2 and stepping C1
+---------------------------
 
-N2 is N1 with two mends in the quad. Every port, register, address and reset
-value is N1's, and the sections above describe N2. Software cannot tell N2
-from N1. Every earlier revision, A0 to N1, differs in two cases.
+N2 is N1 with two mends in the quad, and C1, a stepping of the switch die, is
+C0 with the same two mends. Every port, register, address and reset value of
+N2 is N1's and of C1 is C0's, and the sections above describe both. Software
+cannot tell N2 from N1 or C1 from C0. Every earlier revision and stepping
+(A0, B1, C0, N0 and N1) differs from them in the following cases.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - A0 to N1
-     - N2
+     - A0, B1, C0, N0 and N1
+     - C1 and N2
    * - a ``rst_n`` pulse that holds no ``core_clk`` edge, with a receive
        edge between its end and the next core edge
      - the receive domain leaves reset on the ``RX_CFG`` and ``POLARITY``
        values from before the pulse and keeps them until the next soft reset
        of its quad
      - every receive domain runs on the reset values
+   * - release of a quad's receive domain after ``rst_n``
+     - two receive edges after ``rst_n`` rises
+     - two receive edges after the quad's core reset synchronizer releases,
+       which is one or two core cycles later, so ``STATUS`` bits 27:24 read 1
+       and word lock comes that much later
    * - a flit word whose bytes 0 and 1 match a training-set symbol, in a
        lane that is discarding after a flush
      - the next word is taken as a flit boundary, or, when the matching word
@@ -1071,3 +1078,9 @@ from N1. Every earlier revision, A0 to N1, differs in two cases.
        then every flit up to the next SKP set leaves one word off, with flit
        lock held.
      - the words are flit data, and every flit leaves whole
+   * - any other word outside a training group whose bytes 0 and 1 match a
+       training-set symbol, such as a training set read at an alignment
+       slipped by whole bytes
+     - an ordered-set word, whose next word is a boundary on which a lane can
+       park and its link can flush
+     - a data word

@@ -2111,3 +2111,46 @@ added cells, and the goal on cells added is 2% of the placed cells in place of
 N1's 1%. The sign-off's equivalence check proves the ECO netlist against the
 N2 RTL resynthesized. The top's final netlist and DEF are N1's files, which
 the release hashes show.
+
+Stepping C1
+-----------
+
+C1 is a stepping of the switch die that is C0 with N2's two quad mends (the
+interface specification, section Revision N2 and stepping C1). Its RTL is
+C0's sources with the N2 RTL patch, which changes only the lane's classifier
+and the quad's reset control and applies to C0's sources as it does to N1's.
+Its bench is C0's copy of the locked bench with the four runs of the two
+faults. The top's RTL, netlist and layout are C0's. ``make c1`` builds C1
+from C0 into ``build/c1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - C0
+     - C1
+   * - function
+     - B1's
+     - C0's, with the receive domains released after the quad's core side
+       and the framing rule of the interface specification
+   * - quad
+     - laid out from synthesis in A0's outline
+     - N2's ECO stage and settings on C0's routed quad with its fillers taken
+       out, C0's ports, pins, pin order and outline kept, no C0 cell moved
+   * - top
+     - laid out from synthesis
+     - C0's routed top unchanged, with the C1 quad's views and GDS
+   * - flops added by the change
+     - none
+     - one training-group flag a lane, on that lane's ``rx_clk`` leaf,
+       stitched into an ``rx_clk`` chain with room near it
+   * - targets
+     - the specification's, 117.0 mW and the 120 ps respin reserve
+     - the same
+
+C0's quad keeps the names of every register that the change rebuilds, so the
+ECO stage reads N2's settings, and its goals on cells added and moved are
+N2's. The sign-off's equivalence check proves the ECO netlist against the C1
+RTL resynthesized with C0's settings. The top's final netlist and DEF are
+C0's files, which the release hashes show, and the top's frozen table still
+holds A0's ports, pins, pin order and outline.
