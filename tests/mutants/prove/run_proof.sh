@@ -72,7 +72,10 @@ checkers=()
 
 case $name in
     front-tags | front-tags-planted)
-        [ "$name" = front-tags-planted ] && { patched "$work/gold" $prove/planted-front.patch; gold=$work/gold; }
+        # the mended front end of N2 and C1 loads the ordered-set type on another condition
+        plant=$prove/planted-front.patch
+        grep -q in_training "$source/rtl/quad/rxa_lane_rx.v" && plant=$prove/planted-front-mended.patch
+        [ "$name" = front-tags-planted ] && { patched "$work/gold" $plant; gold=$work/gold; }
         top=rxa_lane_rx
         boxes "$gold/rtl/quad/rxa_hunter.v"
         files=("$gold/rtl/quad/rxa_lane_rx.v" "$work/boxes.v")
