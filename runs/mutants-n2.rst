@@ -30,18 +30,38 @@ does not change. N1's quad survivor 30 is caught in N2's draw.
      - 101
      - ``rxa_lane_fifo.v:78``, ``g_lane[1].u_fifo.tag_os``
      - the slot compare inverted for one entry's ordered-set tag
-     - caught by the lockstep run ``dissent`` on N1's sources; not run on
-       N2's
+     - caught by the lockstep run ``dissent`` of N2 against N1 (below)
    * - 104
      - 104
      - ``rxa_quad_status.v:47``, ``u_status.g_lane[2].os_req``
      - the value kept when the condition is false stuck at 1
-     - caught by the lockstep run ``workload`` on N1's sources; not run on
-       N2's
+     - caught by the lockstep runs ``workload`` and ``dissent`` of N2
+       against N1 (below)
 
-The lockstep bench compares N1 with N0, so it does not serve N2, whose
-outputs differ from N1's after a short ``rst_n`` and for a flit word that
-matches a training-set symbol.
+Lockstep runs against N1
+------------------------
+
+N1's lockstep bench compares N1 with N0, so it does not serve N2. C0's
+lockstep bench compares any two revisions' sources, and on 2026-12-25 it ran
+N2 against N1 (``make c0-lockstep LOCKSTEP_B1_SOURCE=build/n1/source
+LOCKSTEP_C0_SOURCE=build/n2/source LOCKSTEP_RUNS="dissent workload"``):
+both runs gave equal outputs in every cycle (5,840 and 5,139 cycles). N1's
+patches of the two mutants (``tests/n1/mutants/mutant-101-exact.patch`` and
+``mutant-104.patch``) apply to N2's sources without fuzz, and each copy was
+compared with N1 in the same two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - ``workload``
+     - ``dissent``
+   * - 101
+     - passes
+     - fails: ``st_flit_lock`` differs at cycle 672 (4'hf in N1, 4'h7)
+   * - 104
+     - fails: ``st_os_type`` differs at cycle 102
+     - fails: ``st_os_type`` differs at cycle 79
 
 Proofs on N2's sources
 ----------------------
@@ -69,5 +89,9 @@ data, so the tags exclude each other again.
    * - ``mutant-98`` (top)
      - proved, in 16 s
 
-The planted inputs of the proofs (``make mutant-proofs-planted``) were not run
-on N2's sources.
+The planted inputs of the proofs were run on N2's sources on 2026-12-25, each
+with ``tests/mutants/prove/run_proof.sh`` and ``MUTANT_C0_SOURCE=build/n2/source``,
+once the front-tag proof had a planted input for the mended front end
+(``planted-front-mended.patch``; the first does not apply there). All eight
+ended with a counterexample, in 1 to 7 s and, for ``mutant-98-caught``,
+374 s.
