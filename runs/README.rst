@@ -852,6 +852,17 @@ um2 (cells, taps and macros, the quads included at the top).
      - 0
      - 3,446
      - ``n2-eco.rst``
+   * - 18:33 (12-25)
+     - quad
+     - C1 ECO on C0's routed quad (dc16e4b)
+     - 129.36 x 50.76
+     - +98.2
+     - 0
+     - +8.7
+     -
+     - 0
+     - 3,443
+     - ``c1-eco.rst``
 
 Up to 21:36 the top's WNS includes the quads' ``rst_n`` pins, whose bound the
 quad's timing view misstates (``placement.rst``), and from the clock tree on
@@ -899,6 +910,11 @@ fillers, with the stage's own figures on the extracted final wires. The first
 built a mend of the boundary tag alone, which a probe then showed to let wrong
 flits out (``n2-faults.rst``). N2's top is N1's routed top. ``rxa_quad_n2-route.png``
 is drawn by ``make n2-pictures`` from the final DEF of the 09:57 build.
+
+The row marked 12-25 is C1's ECO stage on C0's routed quad without its
+fillers, with the stage's own figures on the extracted final wires. C1's top
+is C0's routed top. ``rxa_quad_c1-route.png`` is drawn by ``make
+c1-pictures`` from the final DEF of that build.
 
 The rows from 18:59 on 2026-12-21 are C0's: the trials of its power ideas
 (``power-recovery.rst``, where each idea's power stands beside its timing)

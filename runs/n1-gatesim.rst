@@ -76,3 +76,8 @@ commit 29cad91 and equal to release 1.3's, gave the same result: 22 of 24
 items passed, and ``synth/test=config`` and ``final/test=config`` failed from
 all four starts at 1,006.5 ns with the same message. The row stays, and N2,
 whose top netlists are N1's, has a row of its own for the same cell.
+
+On 2026-12-25 the command was still version 1.6d. ``signoff run
+signoff/margay_rxa_n2.toml --only gatesim`` on a fresh build of N2 (its top
+netlists are N1's, and N2's final files equal release 1.4's) gave the same
+result once more, 22 of 24 items passed, in 360 s. Both rows stay.
