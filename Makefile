@@ -650,9 +650,10 @@ signoff: quad-handoff top-handoff b1 c0 n0 n1 n2 c1 signoff/$(TOP).bumps.toml si
 	exit $$status
 
 # Compare A0's and B1's final netlists and DEF with those of release 1.0, C0's
-# with those of release 1.1, N0's with release 1.2's and N1's with release
-# 1.3's. The build of each release's commit from a clean clone wrote its list
-# with make release-hashes or release-hashes-REVISION.
+# with those of release 1.1, N0's with release 1.2's, N1's with release 1.3's,
+# N2's with release 1.4's and C1's with release 1.5's. The build of each
+# release's commit from a clean clone wrote its list with make release-hashes
+# or release-hashes-REVISION.
 .PHONY: release-check release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2 \
         release-check-c1 release-hashes release-hashes-c0 release-hashes-n0 release-hashes-n1 release-hashes-n2 \
         release-hashes-c1 signoff-runs
@@ -663,7 +664,7 @@ N1_FILES       = $(foreach level,$(N1_BUILD)/$(QUAD) $(N1_BUILD)/$(TOP),$(level)
 N2_FILES       = $(foreach level,$(N2_BUILD)/$(QUAD) $(N2_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 C1_FILES       = $(foreach level,$(C1_BUILD)/$(QUAD) $(C1_BUILD)/$(TOP),$(level)/final.v $(level)/final.def)
 
-release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2
+release-check: release-check-a0 release-check-c0 release-check-n0 release-check-n1 release-check-n2 release-check-c1
 
 release-check-a0:
 	sha256sum --check $(RELEASE_HASHES)

@@ -50,6 +50,24 @@ margay_rxa_c0,setup_slack_ns,0.035005
 margay_rxa_c0,synth_cells,33068
 margay_rxa_c0,timed_endpoints,48925
 margay_rxa_c0,wire_length_um,898201
+margay_rxa_c1,bench_flit_bytes_per_cycle,128
+margay_rxa_c1,bench_latency_cycles,21
+margay_rxa_c1,bench_respin_backlog_words,22
+margay_rxa_c1,bench_respin_latency_cycles,20
+margay_rxa_c1,bench_respin_threshold_latency_cycles,19
+margay_rxa_c1,cell_area_um2,9253.14
+margay_rxa_c1,core_area_um2,75073.3
+margay_rxa_c1,die_area_um2,76779.5
+margay_rxa_c1,excepted_endpoints,22
+margay_rxa_c1,exceptions,7
+margay_rxa_c1,hold_slack_ns,0.010069
+margay_rxa_c1,max_delays_ns,1.8
+margay_rxa_c1,period_ns,1
+margay_rxa_c1,power_mw,115.351
+margay_rxa_c1,setup_slack_ns,0.035005
+margay_rxa_c1,synth_cells,33068
+margay_rxa_c1,timed_endpoints,48925
+margay_rxa_c1,wire_length_um,898201
 margay_rxa_n0,bench_flit_bytes_per_cycle,128
 margay_rxa_n0,bench_latency_cycles,21
 margay_rxa_n0,bench_respin_backlog_words,22
@@ -155,6 +173,24 @@ rxa_quad_c0,setup_slack_ns,0.099117
 rxa_quad_c0,synth_cells,16709
 rxa_quad_c0,timed_endpoints,13457
 rxa_quad_c0,wire_length_um,99710.6
+rxa_quad_c1,bench_flit_bytes_per_cycle,128
+rxa_quad_c1,bench_latency_cycles,21
+rxa_quad_c1,bench_respin_backlog_words,22
+rxa_quad_c1,bench_respin_latency_cycles,20
+rxa_quad_c1,bench_respin_threshold_latency_cycles,19
+rxa_quad_c1,cell_area_um2,2470.8
+rxa_quad_c1,core_area_um2,6180.46
+rxa_quad_c1,die_area_um2,6566.31
+rxa_quad_c1,excepted_endpoints,2030
+rxa_quad_c1,exceptions,28
+rxa_quad_c1,hold_slack_ns,0.009476
+rxa_quad_c1,max_delays_ns,1
+rxa_quad_c1,period_ns,1
+rxa_quad_c1,power_mw,13.6925
+rxa_quad_c1,setup_slack_ns,0.098928
+rxa_quad_c1,synth_cells,16708
+rxa_quad_c1,timed_endpoints,13473
+rxa_quad_c1,wire_length_um,102225
 rxa_quad_n0,bench_flit_bytes_per_cycle,128
 rxa_quad_n0,bench_latency_cycles,21
 rxa_quad_n0,bench_respin_backlog_words,22
