@@ -315,9 +315,9 @@ flops in the top and 208 in a quad, spare flops included.
 Views
 -----
 
-``make handoff`` builds the three revisions and collects the views of each
-into ``build/handoff/A0``, ``build/handoff/B1`` and ``build/handoff/C0``. For one revision alone,
-``make handoff-views`` takes ``HANDOFF_REV`` (``A0`` by default) and
+``make handoff`` builds every revision, A0, B1, C0, N0, N1, N2 and C1, and
+collects the views of each into ``build/handoff/REV`` (``build/handoff/C1``
+for C1). For one revision alone, ``make handoff-views`` takes ``HANDOFF_REV`` (``A0`` by default) and
 ``HANDOFF_BUILD``, the build folder that holds its routed levels.
 ``SHA256SUMS`` in each folder lists the checksum of each view.
 
@@ -603,3 +603,46 @@ N2 quads merged in, its netlists, SPEF and Liberty from ``build/handoff/N2``.
 
 The power and IR figures are estimates, for the same reason as N1's, at the
 same bump alignment.
+
+C1
+~~
+
+Stepping C1 is C0 with N2's two mends in the quads, for the switch die that
+takes C0 (Margay-RXA interface, Revision N2 and stepping C1). After a
+``rst_n`` pulse of any width every receive domain runs on the reset values
+of ``RX_CFG`` and ``POLARITY``, and a flit word that matches a training-set
+symbol in bytes 0 and 1 is always flit data. A quad leaves reset one or two
+core cycles later after ``rst_n`` than in C0, which no bound of the interface
+specification names. Firmware for C0 runs unchanged on C1, and the ``ID``
+register reads the same.
+
+C1 was made from C0's routed quad by an ECO stage that moved no C0 cell. The
+top's netlist, DEF and wires are C0's, so what you place is C0's. C1's
+abstract (``margay_rxa.lef``) equals C0's and A0's byte for byte, and C0's
+supply contract, port budgets and SDC stand.
+Take C1's GDS, with the C1 quads merged in, its netlists, SPEF and Liberty
+from ``build/handoff/C1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C0 (release 1.1)
+     - C1 (release 1.5)
+   * - workload power of the block
+     - 115.1 mW
+     - 115.4 mW (goal at most 117.0 mW)
+   * - static IR drop in the top, worst alignment of the bumps
+     - 1.11% (VSS)
+     - 1.12% (VSS)
+   * - static IR drop in a quad
+     - 0.76%
+     - 0.76%
+   * - setup slack at SS, top and quad
+     - +35.0 ps and +99.1 ps
+     - +35.0 ps and +98.9 ps
+   * - hold slack at FF, top and quad
+     - +10.1 ps and +9.1 ps
+     - +10.1 ps and +9.5 ps
+
+The power and IR figures are estimates, for the same reason as C0's.

@@ -2,8 +2,8 @@ Surviving mutants of C1
 =======================
 
 The sign-off's mutant check of the C1 quad (``rxa_quad_c1``) passes its bars
-in the run of 18:38 on 2026-12-25, with the design description's twelve
-runs and the four fault runs as extra runs: 96.7% of the whole draw (93.3% by
+in the run of 18:38 on 2026-12-25 and in the release 1.5 run, with the design
+description's twelve runs and the four fault runs as extra runs: 96.7% of the whole draw (93.3% by
 the design's own bench, bar 85%) and 85.0% of the control draw (bar 70%).
 Its four survivors are the same mutations, in place and change, as N2's
 (runs/mutants-n2.rst) and as four of C0's (runs/mutants-c0.rst), in files
@@ -40,6 +40,14 @@ that the mends do not change.
      - caught by the lockstep runs ``workload`` and ``dissent`` of C1
        against C0
 
+The top's draw (``margay_rxa_c1``, 93.3% of the whole draw and 95.0% of the
+control draw in the release 1.5 run) leaves C0's three top survivors alive:
+10 (``rxa_lane_fifo.v:77``, ``u_quad1.g_lane[3].u_fifo.tag_os[0]`` stuck at
+0), 11 (``rxa_flit_read.v:171``, ``read_valid`` after a cycle without a read
+stuck at 0) and 98 (``rxa_flit_queue.v:86``, ``count > 6'd2`` stuck at 0).
+10 and 11 are caught by lockstep runs against C0 (below), and 98 is proved
+equivalent on C1's sources.
+
 Lockstep runs against C0
 ------------------------
 
@@ -48,7 +56,10 @@ C0's mutant patches ``tests/mutants/mutant-101.patch`` and
 copy of C1's sources, and C0's lockstep bench compared that copy with C0
 (``make c0-lockstep LOCKSTEP_B1_SOURCE=build/c0/source
 LOCKSTEP_C0_SOURCE=COPY LOCKSTEP_RUNS="dissent workload"``). Unmutated, C1
-gives C0's outputs in every cycle of both runs (runs/c1-eco.rst).
+gives C0's outputs in every cycle of both runs (runs/c1-eco.rst). The top's
+mutants 10 and 11 were run the same way with ``mutant-10.patch`` in
+``dissent`` and ``mutant-11.patch`` in ``backpressure``, where unmutated C1
+also equals C0 (3,580 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +73,12 @@ gives C0's outputs in every cycle of both runs (runs/c1-eco.rst).
    * - 104
      - fails: ``st_os_type`` differs at cycle 102
      - fails: ``st_os_type`` differs at cycle 79
+   * - 10 (top)
+     - not run
+     - fails: ``st_flit_lock`` differs at cycle 395 (4'hf in C0, 4'h7)
+
+``mutant-11.patch`` fails ``backpressure``: ``flit_valid`` differs at cycle
+397 (1'h0 in C0, 1'h1).
 
 Proofs on C1's sources
 ----------------------
